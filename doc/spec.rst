@@ -126,8 +126,10 @@ which it arrives. A beat that follows an acceptance directly waits one cycle.
 3.1 Segments
 ------------
 
-A segment is four consecutive data beats of one row with ``res_col[3:2]``
-equal to 0, 1, 2 and 3, and equal ``res_row`` and ``res_col[11:4]``. The
+A segment is four data beats of one row, consecutive among the data beats,
+with ``res_col[3:2]`` equal to 0, 1, 2 and 3, and equal ``res_row`` and
+``res_col[11:4]``. Configuration packets and gamma/beta beats between them do
+not break the segment. The
 segment starts at column ``s = 16 * res_col[11:4]``. A data beat with
 ``res_col[3:2] = 0`` starts a new segment and abandons any incomplete one. A
 data beat that does not continue the current segment is discarded, together
@@ -358,7 +360,10 @@ above 448, and infinity, saturate to 448 of the value's sign. A NaN gives
   otherwise the FP32 value with sign 0, biased exponent ``k + 127`` and
   mantissa ``p mod 2^23``.
 
-``exp32(0)`` is exactly 1.0. The relative error is below 2^-15.
+``exp32(0)`` is exactly 1.0. The relative error measured by the model's
+self-test over 200,000 random arguments is at most 2^-14.68 (at d near -87),
+and at most 2^-15.37 for ``|d| <= 32``. It grows with ``|d|`` because ``K`` is
+rounded.
 
 7.4 Reciprocal square root
 --------------------------
@@ -378,6 +383,9 @@ linear interpolation.
   ``[2^23, 2^24]``.
 * For ``p = 2^24`` the result is ``2^-h``. Otherwise it is the FP32 value with
   sign 0, biased exponent ``126 - h`` and mantissa ``p mod 2^23``.
+
+The relative error over every table position of both exponent parities is at
+most 2^-15.32, as measured by the model's self-test.
 
 7.5 Welford combination
 -----------------------
