@@ -7,10 +7,27 @@
     "rtl/nsu_clock_gate.sv",
     "rtl/nsu_sram_256x128.sv",
     "rtl/nsu_rf_128x64.sv",
+    "rtl/nsu_beat_reduce.sv",
+    "rtl/nsu_bf16_add.sv",
+    "rtl/nsu_bf16_exp.sv",
+    "rtl/nsu_bf16_mul.sv",
+    "rtl/nsu_fp32_add.sv",
+    "rtl/nsu_fp32_div.sv",
+    "rtl/nsu_fp32_exp.sv",
+    "rtl/nsu_fp32_max.sv",
+    "rtl/nsu_fp32_mul.sv",
+    "rtl/nsu_fp32_rsqrt.sv",
+    "rtl/nsu_fp32_to_bf16.sv",
+    "rtl/nsu_fp8_round.sv",
+    "rtl/nsu_multiplier_24.sv",
+    "rtl/nsu_ratio_div.sv",
+    "rtl/nsu_scale_mul.sv",
+    "rtl/nsu_welford_combine.sv",
     "rtl/nsu_ingress.sv",
     "rtl/nsu_segment_reduce.sv",
     "rtl/nsu_merge.sv",
     "rtl/nsu_finalize.sv",
+    "rtl/nsu_apply_lane.sv",
     "rtl/nsu_apply.sv",
     "rtl/nsu.sv"
   ],
@@ -23,7 +40,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=lengths",
+      "+test=long_rows",
+      "+test=config",
+      "+test=merge_hold",
+      "+test=gamma_beta",
+      "+test=reset_traffic",
+      "+test=reset_idle",
+      "+test=reset_segment",
+      "+test=numerics",
+      "+test=workload",
+      "+test=random",
+      "+test=sweep"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/nsu_model.py",

@@ -150,7 +150,8 @@ cycles. The outcome of a reset at edge ``r`` (the first edge at which
      - Cleared, so every row reads as zero operands until it is finalized
        again.
    * - Memories
-     - Records, gamma and beta keep their contents.
+     - Records, gamma and beta keep their contents. Gamma and beta beats
+       accepted before edge ``r`` are still written.
    * - First cycle after reset
      - Both readies are high after the first edge at which ``rst_n`` is
        sampled high, and a beat presented in that cycle is accepted and

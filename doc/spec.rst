@@ -261,10 +261,13 @@ with data beats and with other packets. Loading the columns of one SRAM word
 in any order with no other address of the same SRAM in between leaves both
 halves stored.
 
-Words wait in a write queue and take an SRAM edge at which the SRAM has no
-pass-2 read. Pass 2 reads each SRAM at most every second edge, so a write waits
-at most one cycle and ``spd_ready`` never falls for it. ``res_ready`` falls
-when the queue of any SRAM cannot take another word.
+Words wait in a write queue of two words for each SRAM and take an SRAM edge
+at which the SRAM has no pass-2 read. Pass 2 reads each SRAM at most every
+second edge, so a write waits at most one cycle and ``spd_ready`` never falls
+for it. When a queue is full the next table beat for that SRAM waits in the
+ingress skid buffer, and ``res_ready`` falls when two beats are waiting there.
+A word reaches its SRAM two edges after its beat's acceptance at the earliest,
+and four at most in column-order loads against full-rate reads.
 
 6 Clocks, Reset, Scan and Clock Gating
 ======================================
@@ -288,8 +291,10 @@ Reset has the following effects.
   operand 14 cycles after its acceptance, read from the records as they stood
   before reset. The 16-cycle minimum reset empties the apply pipeline at
   power-up.
-* The memories keep their contents, and the gamma/beta kept words are
-  cleared.
+* The memories keep their contents. Every gamma/beta beat accepted before
+  the edge at which ``rst_n`` is first sampled low is still written. The kept
+  words, queues and skid buffer are cleared once reset has lasted 10 cycles,
+  which also clears their unknown state at power-up.
 
 All flip-flops are scan flip-flops in 16 chains of about equal length, stitched
 after placement. In shift mode ``scan_en`` is 1 and the SE pin of every clock

@@ -47,7 +47,10 @@ module nsu #(
   assign reset = ~rst_n_q;
 
   // Chains are stitched after placement
-  assign scan_out = 16'd0;
+  logic [15:0] unused_scan_in;
+
+  assign scan_out       = 16'd0;
+  assign unused_scan_in = scan_in;
 
   // Ingress to reduction
   logic          beat_valid;

@@ -18,6 +18,10 @@ package nsu_pkg;
   localparam int FP32_MUL_LATENCY = 2;
   localparam int FP32_EXP_LATENCY = 3;
 
+  // Segment reduction, last data beat to seg_valid, and segments in flight
+  localparam int REDUCE_LATENCY            = 40;
+  localparam int REDUCE_SEGMENTS_IN_FLIGHT = 10;
+
   // Configuration defaults
   localparam logic [12:0] DEFAULT_LENGTH  = 13'd4096;
   localparam logic [31:0] DEFAULT_EPSILON = 32'h3727C5AC;

@@ -1,0 +1,21 @@
+// =============================================================================
+// nsu_clock_gate.sv
+// Integrated clock gate wrapper
+// =============================================================================
+
+module nsu_clock_gate (
+  input  logic          clk,
+  input  logic          enable,
+  input  logic          scan_en,
+  output logic          gated_clk
+);
+
+  // Latch-based ICG, scan enable opens it in shift
+  ICGx2_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,40 @@
+// =============================================================================
+// fakeram_256x128.sv
+// Simulation model of the 256x128 single-port SRAM
+// =============================================================================
+
+module fakeram_256x128 (
+  input  logic          clk,
+  input  logic          ce_in,
+  input  logic          we_in,
+  input  logic [7:0]    addr_in,
+  input  logic [127:0]  wd_in,
+  output logic [127:0]  rd_out
+);
+
+  logic [127:0] memory [256];
+
+  // An unknown enable or address may hit any word, so the whole array is
+  // made unknown. Read data is undefined after a write or an idle cycle.
+  always_ff @(posedge clk) begin
+    if ($isunknown(ce_in) || (ce_in && ($isunknown(we_in) || $isunknown(addr_in)))) begin
+      if (we_in !== 1'b0) begin
+        for (int word = 0; word < 256; word++) begin
+          memory[word] <= 'x;
+        end
+      end
+      rd_out <= 'x;
+    end
+    else if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+      rd_out          <= 'x;
+    end
+    else if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end
+    else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
