@@ -58,7 +58,7 @@ bench run or script that covers it.
      - high
      - Each unit gate's enable is the unit's work ORed with the internal
        reset, and SE of every gate follows ``scan_en``.
-     - bench run ``reset``; scan flush script
+     - bench run ``reset_idle``; scan flush script
    * - R5
      - With a registered reset both readies are still high in the cycle after
        ``rst_n`` falls, and flushing pass 2 drops operands whose slots the
@@ -66,7 +66,7 @@ bench run or script that covers it.
      - medium
      - Each ready register loads the ``rst_n`` pin ANDed with its next value.
        Pass 2 is not flushed, and reset lasts at least 16 cycles.
-     - bench run ``reset``
+     - bench run ``reset_traffic``
    * - R6
      - The half select drives about 384 mux select pins, and synthesis merges
        equal copies of the broadcast registers into one.
@@ -80,7 +80,7 @@ bench run or script that covers it.
      - medium
      - 1/sum, the Welford weight and M2/n are correctly rounded FP32
        divisions.
-     - bench run ``division``
+     - bench runs ``numerics`` and ``sweep``
    * - S1
      - Gamma 0-3, beta 0-3, gamma 4-7, beta 4-7 in that order erase the
        first half of each word, and a last lone half stays unwritten while the
@@ -114,18 +114,18 @@ bench run or script that covers it.
      - medium
      - A completion bound of 96 cycles from the last beat of the closing
        segment is specified, and the integration notes state the rule.
-     - bench run ``completion``
+     - bench run ``lengths``, which reads a row at exactly the bound
    * - S5
      - A softmax segment of all -inf (masked attention) gives -inf - (-inf),
        so the sum and every operand of the row become NaN.
      - medium
      - A segment whose maximum is -inf has the sum +0, two -inf records merge
        to (-inf, +0), and a fully masked row is finalized as (+0, +0).
-     - bench run ``special``
+     - bench run ``numerics``
    * - S6
      - A reset in the middle of a row's first segment lets the remaining beats
        of that segment open the row with a partial record.
      - medium
      - After reset, data beats are discarded until a segment start, and a
        beat that does not continue its segment discards the segment.
-     - bench run ``reset``
+     - bench run ``reset_segment``

@@ -27,8 +27,9 @@ The next engine's operand sequencer must keep the following rules.
 * Read a row's new statistics no earlier than 96 cycles after the last beat of
   the segment that closes the row has been accepted on the result stream.
   Earlier reads return the previous record. Merge holds, which occur only
-  when segments of one row follow each other within the merge pipeline's
-  depth, lengthen the bound by their own length.
+  when a segment of a row arrives within 20 cycles of the row's previous
+  segment, lengthen the bound by their own length. At full rate, five or more
+  rows interleaved segment by segment never cause a hold.
 * Read only rows that have been finalized since the last reset, or expect
   zero operands.
 
@@ -50,3 +51,7 @@ for another address of the same SRAM between them.
 16 cycles. Neither port accepts a transfer while ``rst_n`` is low, read beats
 accepted before reset still produce their operands, and every row reads as
 zero operands until it is finalized again.
+
+The apply pipeline has no reset, so during the first reset after power-up
+``opd_valid`` can pulse from the pipeline's random state. The next engine must
+ignore the operand port until ``rst_n`` has been high for one cycle.

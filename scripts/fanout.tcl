@@ -44,18 +44,18 @@ foreach load [final_loads [get_nets rst_n]] {
   }
 }
 
-# Sinks of every other register
+# Sinks of each output pin of every other register. A macro's read-data
+# pins are registers of their own, so each pin is counted alone.
 set counts {}
 foreach register $registers {
   set name [get_full_name $register]
   if {$name in $reset_registers} {
     continue
   }
-  set sinks 0
   foreach output [get_pins -of_objects $register -filter "direction == output"] {
-    incr sinks [llength [final_loads [get_nets -quiet -of_objects $output]]]
+    set sinks [llength [final_loads [get_nets -quiet -of_objects $output]]]
+    lappend counts [list [get_full_name $output] $sinks]
   }
-  lappend counts [list $name $sinks]
 }
 if {[llength $counts] == 0} {
   puts "CHECK fanout no registers FAIL"
@@ -64,7 +64,7 @@ if {[llength $counts] == 0} {
 
 # Worst ten
 set counts [lsort -integer -decreasing -index 1 $counts]
-puts "[llength $counts] registers counted, reset registers left out: [join $reset_registers { }]"
+puts "[llength $counts] register outputs counted, reset registers left out: [join $reset_registers { }]"
 foreach entry [lrange $counts 0 9] {
   puts [format "  %-60s %5d" {*}$entry]
 }
