@@ -71,8 +71,9 @@ bench run or script that covers it.
      - The half select drives about 384 mux select pins, and synthesis merges
        equal copies of the broadcast registers into one.
      - medium
-     - Every broadcast register is copied for at most 24 sinks, scan input
-       included, and the copies are kept through synthesis.
+     - The apply unit's broadcast registers are copied in the RTL for at most
+       24 sinks, scan input included, and kept through synthesis. A flow
+       stage copies every other register that drives more than 23 sinks.
      - fanout script on the synthesized and routed netlists
    * - R7
      - A reciprocal by table errs by about 30 FP32 ulps near 1.0, which flips

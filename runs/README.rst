@@ -1,0 +1,82 @@
+.. ===========================================================================
+.. README.rst
+.. Implementation runs of the nsu block
+.. ===========================================================================
+
+======
+Runs
+======
+
+1 Table
+=======
+
+Each run below was made with the Makefile's stage targets at the slow
+corner, in the functional mode, with ideal clocks and placement parasitics.
+Slack is the worst setup slack and TNS its total, hold is the worst hold
+slack at the fast corner, and overflow is the global placer's final density
+overflow. No run has reached routing yet, so no DRC count exists. Cell area
+is Yosys's standard-cell area after synthesis, the placer's placed cell area
+(taps included) after global placement, and the standard-cell area without
+taps after detailed placement.
+
+===  ==========================  ==============  =========  ==========  =======  ========  =====  ==========  ===========================
+Run  Netlist                     Stage           WNS (ps)   TNS (ns)    Hold     Overflow  DRC    Cell area   Record
+===  ==========================  ==============  =========  ==========  =======  ========  =====  ==========  ===========================
+1    first RTL, default ABC      synthesis                                                        21,132 um2  first_synthesis.rst
+2    first RTL, default ABC      global place    -1,733     -14,085              0.099              26,863 um2  scan_enable_fanout.rst
+3    first RTL, default ABC      global place    -434       -927                 0.099              26,814 um2  scan_enable_fanout.rst
+4    commit f363173, default     synthesis       -417 (a)   -484                                    22,260 um2  abc_script.rst
+5    commit f363173, area ABC    synthesis       +58 (a)    0                                       23,591 um2  abc_script.rst
+6    commit f363173, area ABC    detailed place  -84 (b)    -742 (b)    -10.8    0.099              25,756 um2  first_placement.rst
+7    commit f363173, area ABC    detailed place  -14.2      -0.50       -12.0    0.099              25,570 um2  first_placement.rst
+8    commit f363173, area ABC    detailed place  -14.2      -0.50                0.099              25,703 um2  first_placement.rst
+9    commit f363173, area ABC    detailed place  -14.2      -0.50       -12.0    0.099              25,710 um2  first_placement.rst
+===  ==========================  ==============  =========  ==========  =======  ========  =====  ==========  ===========================
+
+(a) timed on the netlist with no placement, so wires carry no load.
+(b) with ``scan_en`` free in the functional mode, as the placement was
+repaired. With it held low, the same placement gave -69.7 ps, -23.3 ns and
+the hold figure.
+
+2 Records
+=========
+
+A record is kept for each run that decided something, failed ones too:
+
+* ``first_synthesis.rst``: cell count of the first full synthesis.
+* ``scan_enable_fanout.rst``: repeater chain on ``scan_en``, and the flow's
+  fanout limit.
+* ``abc_script.rst``: choice of the ABC mapping script.
+* ``first_placement.rst``: placed timing and the worst paths.
+* ``power_grid.rst``: pitch of the upper power straps.
+* ``floorplan_check.rst``: the floorplan and scan check on faulty input.
+
+3 Continuous integration
+========================
+
+``.ci/run`` was run from a fresh copy of the committed RTL with the flow
+files, an empty HOME and no other environment than PATH, on 6 cores. It
+passed in 2,381 s, against an aim of 20 minutes. The steps took the times
+listed below.
+
+==========================================  ========
+Step                                        Time (s)
+==========================================  ========
+sign-off lock, design and bench             30
+synthesis                                   637
+floorplan                                   31
+power grid                                  243
+scan flops and clock gates                  23
+global placement and scan chains            1,130
+early sign-off on the placed database       270
+floorplan and scan check                    17
+==========================================  ========
+
+The netlist has 199,361 cells, about three times the planned size, and
+synthesis and global placement grow with it.
+
+The mutant check joined the CI step of sign-off afterwards. Run alone on
+4 cores (``signoff run signoff/nsu.toml --only lock,design,bench,mutants``),
+it took 1,358 s and caught 21 of 30 mutants over all modules, against a bar
+of 26, so it stands open in ``signoff/pending``. CI therefore takes about an
+hour.
