@@ -138,7 +138,8 @@ cycles. The outcome of a reset at edge ``r`` (the first edge at which
      - Outcome
    * - ``res_ready``, ``spd_ready``
      - Low after edge ``r`` and until the first edge at which ``rst_n`` is
-       sampled high. No transfer takes place while ``rst_n`` is low.
+       sampled high. A transfer can still complete at edge ``r`` itself,
+       and none completes at a later edge at which ``rst_n`` is low.
    * - Result beat accepted at edge ``r``
      - Discarded, with every segment and row in progress in pass 1.
    * - Read beats accepted up to edge ``r``
