@@ -3,9 +3,9 @@
 .. Faults found in the plan, with fixes and tests
 .. ===========================================================================
 
-==========================
+===========================
 Alderamin-NSU Design Review
-==========================
+===========================
 
 1 Results
 =========

@@ -3,9 +3,9 @@
 .. Alderamin-NSU block specification
 .. ===========================================================================
 
-==========================================
+===========================================
 Alderamin-NSU Normalization Statistics Unit
-==========================================
+===========================================
 
 1 Design
 ========

@@ -19,24 +19,26 @@ is Yosys's standard-cell area after synthesis, the placer's placed cell area
 (taps included) after global placement, and the standard-cell area without
 taps after detailed placement.
 
-===  ==========================  ==============  =========  ==========  =======  ========  =====  ==========  ===========================
-Run  Netlist                     Stage           WNS (ps)   TNS (ns)    Hold     Overflow  DRC    Cell area   Record
-===  ==========================  ==============  =========  ==========  =======  ========  =====  ==========  ===========================
-1    first RTL, default ABC      synthesis                                                        21,132 um2  first_synthesis.rst
-2    first RTL, default ABC      global place    -1,733     -14,085              0.099              26,863 um2  scan_enable_fanout.rst
-3    first RTL, default ABC      global place    -434       -927                 0.099              26,814 um2  scan_enable_fanout.rst
-4    commit f363173, default     synthesis       -417 (a)   -484                                    22,260 um2  abc_script.rst
-5    commit f363173, area ABC    synthesis       +58 (a)    0                                       23,591 um2  abc_script.rst
-6    commit f363173, area ABC    detailed place  -84 (b)    -742 (b)    -10.8    0.099              25,756 um2  first_placement.rst
-7    commit f363173, area ABC    detailed place  -14.2      -0.50       -12.0    0.099              25,570 um2  first_placement.rst
-8    commit f363173, area ABC    detailed place  -14.2      -0.50                0.099              25,703 um2  first_placement.rst
-9    commit f363173, area ABC    detailed place  -14.2      -0.50       -12.0    0.099              25,710 um2  first_placement.rst
-===  ==========================  ==============  =========  ==========  =======  ========  =====  ==========  ===========================
+===  ========================  ==============  ========  ========  =====  ========  ===  ==========  ======================
+Run  Netlist                   Stage           WNS (ps)  TNS (ns)  Hold   Overflow  DRC  Cell area   Record
+===  ========================  ==============  ========  ========  =====  ========  ===  ==========  ======================
+1    first RTL, default ABC    synthesis                                                 21,132 um2  first_synthesis.rst
+2    first RTL, default ABC    global place    -1,733    -14,085          0.099          26,863 um2  scan_enable_fanout.rst
+3    first RTL, default ABC    global place    -434      -927             0.099          26,814 um2  scan_enable_fanout.rst
+4    commit f363173, default   synthesis       -417 (a)  -484                            22,260 um2  abc_script.rst
+5    commit f363173, area ABC  synthesis       +58 (a)   0                               23,591 um2  abc_script.rst
+6    commit f363173, area ABC  detailed place  -84 (b)   -742 (b)  -10.8  0.099          25,756 um2  first_placement.rst
+7    commit f363173, area ABC  detailed place  -14.2     -0.50     -12.0  0.099          25,570 um2  first_placement.rst
+8    commit f363173, area ABC  detailed place  -14.2     -0.50            0.099          25,703 um2  first_placement.rst
+9    commit f363173, area ABC  detailed place  -14.2     -0.50     -12.0  0.099          25,710 um2  first_placement.rst
+===  ========================  ==============  ========  ========  =====  ========  ===  ==========  ======================
 
-(a) timed on the netlist with no placement, so wires carry no load.
-(b) with ``scan_en`` free in the functional mode, as the placement was
-repaired. With it held low, the same placement gave -69.7 ps, -23.3 ns and
-the hold figure.
+Figures marked (a) were timed on the netlist with no placement, so wires
+carry no load.
+
+Figures marked (b) were taken with ``scan_en`` free in the functional mode,
+as the placement was repaired. With it held low, the same placement gave
+-69.7 ps, -23.3 ns and the hold figure.
 
 2 Records
 =========
