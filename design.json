@@ -3,6 +3,9 @@
   "files": [
     "rtl/nsu_pkg.sv",
     "rtl/nsu_exp2_table.sv",
+    "rtl/nsu_exp_argument_rows.sv",
+    "rtl/nsu_exp_interpolation_rows.sv",
+    "rtl/nsu_exp_table_read.sv",
     "rtl/nsu_rsqrt_table.sv",
     "rtl/nsu_clock_gate.sv",
     "rtl/nsu_sram_256x128.sv",
@@ -11,12 +14,17 @@
     "rtl/nsu_bf16_add.sv",
     "rtl/nsu_bf16_exp.sv",
     "rtl/nsu_bf16_mul.sv",
+    "rtl/nsu_fp32_accumulate.sv",
     "rtl/nsu_fp32_add.sv",
     "rtl/nsu_fp32_div.sv",
     "rtl/nsu_fp32_exp.sv",
+    "rtl/nsu_fp32_exp_lookup.sv",
     "rtl/nsu_fp32_max.sv",
     "rtl/nsu_fp32_mul.sv",
     "rtl/nsu_fp32_rsqrt.sv",
+    "rtl/nsu_fp32_square.sv",
+    "rtl/nsu_fp32_square_exp.sv",
+    "rtl/nsu_fp32_third.sv",
     "rtl/nsu_fp32_to_bf16.sv",
     "rtl/nsu_fp8_round.sv",
     "rtl/nsu_multiplier_24.sv",

@@ -210,6 +210,11 @@ module nsu_fp32_exp (
 
   // p = T[i] + ((T[i+1] - T[i]) * weight >> 14) from nine rows
   logic [39:0]  rows3 [9];
+  logic         top_single;
+  logic         top_double;
+
+  assign top_single = digit_single_q[7];
+  assign top_double = digit_double_q[7];
 
   always_comb begin
     rows3[8] = {base_row_q, 14'd0};
@@ -220,11 +225,11 @@ module nsu_fp32_exp (
       rows3[j]  = 40'({~digit_negative_q[j], magnitude ^ {19{digit_negative_q[j]}}}) << (2 * j);
       rows3[8][2 * j] = digit_negative_q[j];
     end
-  end
 
-  // The top digit is never negative
-  assign rows3[7] = 40'({1'b1, ({19{digit_single_q[7]}} & {1'b0, step_q})
-                             | ({19{digit_double_q[7]}} & {step_q, 1'b0})}) << 14;
+    // The top digit is never negative
+    rows3[7] = 40'({1'b1, ({19{top_single}} & {1'b0, step_q})
+                        | ({19{top_double}} & {step_q, 1'b0})}) << 14;
+  end
 
   logic [79:0]  tree1a;
   logic [79:0]  tree1b;

@@ -19,8 +19,8 @@ package nsu_pkg;
   localparam int FP32_EXP_LATENCY = 3;
 
   // Segment reduction, last data beat to seg_valid, and segments in flight
-  localparam int REDUCE_LATENCY            = 40;
-  localparam int REDUCE_SEGMENTS_IN_FLIGHT = 10;
+  localparam int REDUCE_LATENCY            = 31;
+  localparam int REDUCE_SEGMENTS_IN_FLIGHT = 8;
 
   // Configuration defaults
   localparam logic [12:0] DEFAULT_LENGTH  = 13'd4096;

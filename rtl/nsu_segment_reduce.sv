@@ -248,6 +248,11 @@ module nsu_segment_reduce (
   // Launch and read-back of the four beats
   // ===========================================================================
 
+  // Segment pipeline stages 1 to OUTPUT_STAGE
+  logic          stage_q [1:OUTPUT_STAGE];
+  logic          stage_mode_q [1:OUTPUT_STAGE];
+  logic [4:0]    stage_valid_q [1:OUTPUT_STAGE];
+
   // The segment launches in the cycle after its last beat; its maximum is
   // the running maximum folded with that beat
   logic          launch_q;
@@ -279,6 +284,16 @@ module nsu_segment_reduce (
       replay_mode_q  <= mode_q;
       replay_valid_q <= valid_q;
       replay_max_q   <= running_next[31:16];
+    end
+  end
+
+  // The maximum again for the second pair of adders, two cycles after the
+  // read-back of each beat, held until the next segment needs it
+  logic [15:0]   late_max_q;
+
+  always_ff @(posedge gated_clk) begin
+    if (stage_q[1]) begin
+      late_max_q <= replay_max_q;
     end
   end
 
@@ -321,67 +336,63 @@ module nsu_segment_reduce (
   // Beat records
   // ===========================================================================
 
-  // Mean 13 and M2 16 cycles after the read-back of each beat
+  // Mean 11 and M2 13 cycles after the read-back of each beat
   logic [31:0]   beat_mean;
   logic [31:0]   beat_m2;
 
   nsu_beat_reduce u_beat (
-    .clk     (gated_clk),
-    .softmax (replay_mode),
-    .count   (replay_count),
-    .values  (replay_values),
-    .maximum (replay_max),
-    .mean    (beat_mean),
-    .m2      (beat_m2)
+    .clk          (gated_clk),
+    .softmax      (replay_mode),
+    .count        (replay_count),
+    .values       (replay_values),
+    .maximum      (replay_max),
+    .late_maximum (late_max_q),
+    .mean         (beat_mean),
+    .m2           (beat_m2)
   );
 
   // ===========================================================================
   // Control along the segment pipeline
   // ===========================================================================
 
-  // Stage k holds the segment launched k cycles before
-  logic          stage_q [OUTPUT_STAGE + 1];
-  logic          stage_mode_q [OUTPUT_STAGE + 1];
-  logic [4:0]    stage_valid_q [OUTPUT_STAGE + 1];
-
+  // Stage k holds the segment launched k cycles before. Stage 0 is the
+  // launch itself.
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       for (int k = 1; k <= OUTPUT_STAGE; k++) begin
         stage_q[k] <= 1'b0;
       end
     end else begin
-      for (int k = 1; k <= OUTPUT_STAGE; k++) begin
+      stage_q[1] <= launch_q;
+      for (int k = 2; k <= OUTPUT_STAGE; k++) begin
         stage_q[k] <= stage_q[k - 1];
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int k = 1; k <= OUTPUT_STAGE; k++) begin
+    stage_mode_q[1]  <= mode_q;
+    stage_valid_q[1] <= valid_q;
+    for (int k = 2; k <= OUTPUT_STAGE; k++) begin
       stage_mode_q[k]  <= stage_mode_q[k - 1];
       stage_valid_q[k] <= stage_valid_q[k - 1];
     end
   end
 
-  assign stage_q[0]       = launch_q;
-  assign stage_mode_q[0]  = mode_q;
-  assign stage_valid_q[0] = valid_q;
-
   // ===========================================================================
   // Segment tree, first level: beats 0 and 1, then beats 2 and 3
   // ===========================================================================
 
-  // Beat means arrive at stages 13 to 16 and M2 at stages 16 to 19. The
-  // pairs issue at stages 16 and 17 with their M2 two cycles later.
-  localparam int PAIR_ISSUE = 16;
+  // Beat means arrive at stages 11 to 14 and M2 at stages 13 to 16. The
+  // pairs issue at stages 13 and 14 with their M2 two cycles later.
+  localparam int PAIR_ISSUE = 13;
 
-  logic [31:0]   beat_mean_q [3];
+  logic [31:0]   beat_mean_q [2];
   logic [31:0]   beat_m2_q [2];
 
   always_ff @(posedge gated_clk) begin
     beat_mean_q[0] <= beat_mean;
     beat_mean_q[1] <= beat_mean_q[0];
-    beat_mean_q[2] <= beat_mean_q[1];
     beat_m2_q[0]   <= beat_m2;
     beat_m2_q[1]   <= beat_m2_q[0];
   end
@@ -410,8 +421,8 @@ module nsu_segment_reduce (
     .issue   (pair_issue),
     .softmax (pair_mode),
     .count_b (pair_count),
-    .mean_a  (pair_first ? beat_mean_q[2] : beat_mean_q[1]),
-    .mean_b  (pair_first ? beat_mean_q[1] : beat_mean_q[0]),
+    .mean_a  (pair_first ? beat_mean_q[1] : beat_mean_q[0]),
+    .mean_b  (pair_first ? beat_mean_q[0] : beat_mean),
     .m2_a    (pair_m2_first ? beat_m2_q[1] : beat_m2_q[0]),
     .m2_b    (pair_m2_first ? beat_m2_q[0] : beat_m2),
     .mean    (pair_mean),
@@ -422,8 +433,8 @@ module nsu_segment_reduce (
   // Segment tree, second level
   // ===========================================================================
 
-  // Pair means at stages 25 and 26, M2 at stages 27 and 28
-  localparam int SEGMENT_ISSUE = PAIR_ISSUE + 10;
+  // Pair means at stages 19 and 20, M2 at stages 21 and 22
+  localparam int SEGMENT_ISSUE = PAIR_ISSUE + 7;
 
   logic [31:0]   pair_mean_q;
   logic [31:0]   pair_m2_q;
@@ -457,13 +468,7 @@ module nsu_segment_reduce (
     .m2      (segment_m2)
   );
 
-  // Mean at stage 36, M2 at stage 38
-  logic [31:0]   segment_mean_q [2];
-
-  always_ff @(posedge gated_clk) begin
-    segment_mean_q[0] <= segment_mean;
-    segment_mean_q[1] <= segment_mean_q[0];
-  end
+  // Segment mean at stage 26 and M2 at stage 29, which is OUTPUT_STAGE
 
   // ===========================================================================
   // Segments in flight
@@ -486,7 +491,7 @@ module nsu_segment_reduce (
       if (launch_q) begin
         write_q <= (write_q == POINTER'(DEPTH - 1)) ? '0 : write_q + 1'b1;
       end
-      if (stage_q[OUTPUT_STAGE]) begin
+      if (seg_valid) begin
         read_q <= (read_q == POINTER'(DEPTH - 1)) ? '0 : read_q + 1'b1;
       end
     end
@@ -504,15 +509,28 @@ module nsu_segment_reduce (
   end
 
   // ===========================================================================
-  // Output register
+  // Output
   // ===========================================================================
 
-  // A softmax segment whose maximum is -inf has the sum +0
-  logic          output_mode;
+  // The mean leaves the segment combination at MEAN_STAGE and M2 at
+  // OUTPUT_STAGE. The previous record is shown until the end of MEAN_STAGE
+  // at the latest, so a layer-norm mean is loaded there. The softmax
+  // maximum is read from the store at OUTPUT_STAGE, once the previous
+  // record has left it.
+  localparam int MEAN_STAGE = OUTPUT_STAGE - 3;
+
   logic [15:0]   output_max;
 
-  assign output_mode = stage_mode_q[OUTPUT_STAGE];
-  assign output_max  = flight_max_q[read_q];
+  assign output_max = flight_max_q[read_q];
+
+  // Tags are shown straight from the store, whose entry stays until the
+  // record has left
+  assign seg_row     = flight_row_q[read_q];
+  assign seg_index   = flight_index_q[read_q];
+  assign seg_length  = flight_length_q[read_q];
+  assign seg_epsilon = flight_epsilon_q[read_q];
+  assign seg_opens   = ~(|flight_index_q[read_q]);
+  assign seg_closes  = flight_closes_q[read_q];
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -522,23 +540,21 @@ module nsu_segment_reduce (
     end
   end
 
+  // A softmax segment whose maximum is -inf has the sum +0
   always_ff @(posedge gated_clk) begin
     if (stage_q[OUTPUT_STAGE]) begin
-      seg_row     <= flight_row_q[read_q];
-      seg_index   <= flight_index_q[read_q];
-      seg_mode    <= output_mode;
-      seg_length  <= flight_length_q[read_q];
-      seg_epsilon <= flight_epsilon_q[read_q];
-      seg_count   <= stage_valid_q[OUTPUT_STAGE];
-      seg_opens   <= ~(|flight_index_q[read_q]);
-      seg_closes  <= flight_closes_q[read_q];
-      if (output_mode) begin
+      seg_mode  <= stage_mode_q[OUTPUT_STAGE];
+      seg_count <= stage_valid_q[OUTPUT_STAGE];
+      if (stage_mode_q[OUTPUT_STAGE]) begin
         seg_stat0 <= {output_max, 16'd0};
-        seg_stat1 <= (output_max == BF16_NEGATIVE_INFINITY) ? 32'd0 : segment_m2;
+      end
+      if (stage_mode_q[OUTPUT_STAGE] && (output_max == BF16_NEGATIVE_INFINITY)) begin
+        seg_stat1 <= 32'd0;
       end else begin
-        seg_stat0 <= segment_mean_q[1];
         seg_stat1 <= segment_m2;
       end
+    end else if (stage_q[MEAN_STAGE] && !stage_mode_q[MEAN_STAGE]) begin
+      seg_stat0 <= segment_mean;
     end
   end
 

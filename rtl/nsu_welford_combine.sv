@@ -20,7 +20,8 @@ module nsu_welford_combine #(
   input  logic [31:0]   m2_a,
   input  logic [31:0]   m2_b,
 
-  // Mean 9 and M2 11 cycles after issue, one cycle later with one issue
+  // Mean 6 and M2 8 cycles after issue. With one issue M2 comes 9 cycles
+  // after.
   output logic [31:0]   mean,
   output logic [31:0]   m2
 );
@@ -71,8 +72,9 @@ module nsu_welford_combine #(
     endcase
   endfunction
 
-  // Every shared unit takes its operands from a register, so the selection
-  // stays out of the arithmetic stages. Cycle u0 is the issue.
+  // Every unit takes its operands straight from the registers of the unit
+  // before, through one selection in front of its first stage. Cycle u0 is
+  // the issue, and each unit serves one segment within four cycles.
 
   // ===========================================================================
   // Control along the pipeline
@@ -80,7 +82,7 @@ module nsu_welford_combine #(
 
   // An empty second record, or softmax sums, pass the first through with
   // -0 addends; layer-norm M2 of an empty second record is -0 as well
-  localparam int STAGES = 10;
+  localparam int STAGES = 7;
 
   logic          issue_q [STAGES];
   logic          pass_q [STAGES];
@@ -101,27 +103,27 @@ module nsu_welford_combine #(
   end
 
   // ===========================================================================
-  // First adder: delta from u1, M2A + M2B from u3
+  // First adder: delta in u0, M2A + M2B in u2
   // ===========================================================================
 
-  logic [31:0]  first_a_q;
-  logic [31:0]  first_b_q;
+  logic [31:0]  first_a;
+  logic [31:0]  first_b;
   logic [31:0]  first_sum;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (issue_q[1]) begin
-      first_a_q <= m2_a;
-      first_b_q <= empty_q[1] ? NEGATIVE_ZERO : m2_b;
+      first_a = m2_a;
+      first_b = empty_q[1] ? NEGATIVE_ZERO : m2_b;
     end else begin
-      first_a_q <= mean_b;
-      first_b_q <= {~mean_a[31], mean_a[30:0]};
+      first_a = mean_b;
+      first_b = {~mean_a[31], mean_a[30:0]};
     end
   end
 
   nsu_fp32_add u_first (
     .clk (clk),
-    .a   (first_a_q),
-    .b   (first_b_q),
+    .a   (first_a),
+    .b   (first_b),
     .sum (first_sum)
   );
 
@@ -129,73 +131,83 @@ module nsu_welford_combine #(
   // Products: delta * w, delta * delta and (delta * delta) * c
   // ===========================================================================
 
-  // The product leaves at PRODUCT_AT for delta * w and at SCALED_AT for c
-  localparam int PRODUCT_AT = (ISSUES == 2) ? 6 : 7;
-  localparam int SCALED_AT  = (ISSUES == 2) ? 8 : 9;
+  // The product is seen at PRODUCT_AT for delta * w and at SCALED_AT for c
+  localparam int PRODUCT_AT = 4;
+  localparam int SCALED_AT  = (ISSUES == 2) ? 6 : 7;
 
   logic [31:0]  product;
 
   if (ISSUES == 2) begin : g_two_issues
 
-    // Square from u3 on its own multiplier; w from u4 and c from u6 share
-    // the other
+    // Square of delta in u2 on its own unit, whose exponential path is not
+    // used here. The other multiplier takes delta * w in u2 and the square
+    // times c in u4. Its constant operand is registered a cycle ahead, and
+    // the selection goes to the operand that is radix-4 recoded.
     logic [31:0]  square;
-    logic [31:0]  product_a_q;
-    logic [31:0]  product_b_q;
+    logic [31:0]  constant_q;
 
-    nsu_fp32_mul u_square (
-      .clk     (clk),
-      .a       (first_sum),
-      .b       (first_sum),
-      .product (square)
+    /* verilator lint_off PINCONNECTEMPTY */
+    nsu_fp32_square u_square (
+      .clk             (clk),
+      .a               (first_sum),
+      .interpolate     (1'b0),
+      .lookup_base_row ('0),
+      .lookup_step     ('0),
+      .lookup_negative ('0),
+      .lookup_single   ('0),
+      .lookup_double   ('0),
+      .lookup_exponent ('0),
+      .lookup_zero     (1'b0),
+      .lookup_nan      (1'b0),
+      .lookup_saturate (1'b0),
+      .square          (square),
+      .power           ()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     always_ff @(posedge clk) begin
-      if (issue_q[4]) begin
-        product_a_q <= square;
-        product_b_q <= scale(count_q[4]);
-      end else begin
-        product_a_q <= first_sum;
-        product_b_q <= weight(count_q[2]);
-      end
+      constant_q <= issue_q[2] ? scale(count_q[2]) : weight(count_q[0]);
     end
 
     nsu_fp32_mul u_product (
       .clk     (clk),
-      .a       (product_a_q),
-      .b       (product_b_q),
+      .a       (constant_q),
+      .b       (issue_q[3] ? square : first_sum),
       .product (product)
     );
 
   end else begin : g_one_issue
 
-    // One multiplier: delta * delta from u4, delta * w from u5, then
-    // (delta * delta) * c from u7
-    logic [31:0]  delta_q;
-    logic [31:0]  product_a_q;
-    logic [31:0]  product_b_q;
+    // One multiplier: delta * w in u2, delta * delta in u3, then
+    // (delta * delta) * c in u5. The first operand comes from a register,
+    // loaded a cycle ahead with w, delta and c in turn.
+    logic [31:0]  multiplier_q;
+    logic [31:0]  multiplicand;
 
     always_ff @(posedge clk) begin
-      delta_q <= first_sum;
+      if (issue_q[0]) begin
+        multiplier_q <= weight(count_q[0]);
+      end else if (issue_q[1]) begin
+        multiplier_q <= first_sum;
+      end else if (issue_q[3]) begin
+        multiplier_q <= scale(count_q[3]);
+      end
     end
 
-    always_ff @(posedge clk) begin
-      if (issue_q[5]) begin
-        product_a_q <= product;
-        product_b_q <= scale(count_q[5]);
-      end else if (issue_q[3]) begin
-        product_a_q <= delta_q;
-        product_b_q <= weight(count_q[3]);
+    always_comb begin
+      if (issue_q[1]) begin
+        multiplicand = first_sum;
+      end else if (issue_q[2]) begin
+        multiplicand = multiplier_q;
       end else begin
-        product_a_q <= first_sum;
-        product_b_q <= first_sum;
+        multiplicand = product;
       end
     end
 
     nsu_fp32_mul u_product (
       .clk     (clk),
-      .a       (product_a_q),
-      .b       (product_b_q),
+      .a       (multiplier_q),
+      .b       (multiplicand),
       .product (product)
     );
 
@@ -205,39 +217,39 @@ module nsu_welford_combine #(
   // Second adder: mean = meanA + delta * w, then M2 = M2AB + (delta^2) * c
   // ===========================================================================
 
-  // Means wait for the weighted delta, M2A + M2B for the scaled square
-  logic [31:0]  mean_a_q [PRODUCT_AT];
+  // Means wait for the weighted delta, M2A + M2B for the scaled square.
+  // The operand of the next cycle is chosen from the two delay lines a
+  // cycle ahead, so the adder sees one register, and the product is only
+  // replaced by -0.
+  logic [31:0]  mean_a_q [PRODUCT_AT - 1];
   logic [31:0]  m2_sum_q [SCALED_AT - 5];
+  logic [31:0]  second_a_q;
+  logic         second_pass_q;
 
   always_ff @(posedge clk) begin
     mean_a_q[0] <= mean_a;
-    for (int i = 1; i < PRODUCT_AT; i++) begin
+    for (int i = 1; i < PRODUCT_AT - 1; i++) begin
       mean_a_q[i] <= mean_a_q[i - 1];
     end
     m2_sum_q[0] <= first_sum;
     for (int i = 1; i < SCALED_AT - 5; i++) begin
       m2_sum_q[i] <= m2_sum_q[i - 1];
     end
-  end
-
-  logic [31:0]  second_a_q;
-  logic [31:0]  second_b_q;
-  logic [31:0]  second_sum;
-
-  always_ff @(posedge clk) begin
-    if (issue_q[SCALED_AT - 1]) begin
-      second_a_q <= m2_sum_q[SCALED_AT - 6];
-      second_b_q <= pass_q[SCALED_AT - 1] ? NEGATIVE_ZERO : product;
+    if (issue_q[SCALED_AT - 2]) begin
+      second_a_q    <= m2_sum_q[SCALED_AT - 6];
+      second_pass_q <= pass_q[SCALED_AT - 2];
     end else begin
-      second_a_q <= mean_a_q[PRODUCT_AT - 1];
-      second_b_q <= pass_q[PRODUCT_AT - 1] ? NEGATIVE_ZERO : product;
+      second_a_q    <= mean_a_q[PRODUCT_AT - 2];
+      second_pass_q <= pass_q[PRODUCT_AT - 2];
     end
   end
+
+  logic [31:0]  second_sum;
 
   nsu_fp32_add u_second (
     .clk (clk),
     .a   (second_a_q),
-    .b   (second_b_q),
+    .b   (second_pass_q ? NEGATIVE_ZERO : product),
     .sum (second_sum)
   );
 

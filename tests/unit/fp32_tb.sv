@@ -16,6 +16,14 @@ module fp32_tb;
   logic [31:0]   product;
   logic [31:0]   maximum;
   logic [31:0]   power;
+  logic [31:0]   square;
+  logic [31:0]   third_lower;
+  logic [31:0]   third_upper;
+  logic [31:0]   accumulated;
+  logic [31:0]   shared_square;
+  logic [31:0]   shared_power;
+  logic [31:0]   square_power;
+  logic [31:0]   third_power;
 
   logic [31:0]   first [MAXIMUM];
   logic [31:0]   second [MAXIMUM];
@@ -53,17 +61,129 @@ module fp32_tb;
     .result (power)
   );
 
-  // Result of the operation under test
+  // Reduction unit arithmetic. The table read of an exponential feeds the
+  // interpolation path of the squarer and of the lower third product.
+  logic          interpolate;
+  logic [25:0]   base_row;
+  logic [17:0]   step;
+  logic [6:0]    digit_negative;
+  logic [7:0]    digit_single;
+  logic [7:0]    digit_double;
+  logic [7:0]    exponent;
+  logic          zero;
+  logic          nan;
+  logic          saturate;
+
+  assign interpolate = (operation == "exp32_lookup");
+
+  nsu_fp32_exp_lookup u_lookup (
+    .clk            (clk),
+    .x              (a),
+    .base_row       (base_row),
+    .step           (step),
+    .digit_negative (digit_negative),
+    .digit_single   (digit_single),
+    .digit_double   (digit_double),
+    .exponent       (exponent),
+    .zero           (zero),
+    .nan            (nan),
+    .saturate       (saturate)
+  );
+
+  nsu_fp32_square u_square (
+    .clk             (clk),
+    .a               (a),
+    .interpolate     (interpolate),
+    .lookup_base_row (base_row),
+    .lookup_step     (step),
+    .lookup_negative (digit_negative),
+    .lookup_single   (digit_single),
+    .lookup_double   (digit_double),
+    .lookup_exponent (exponent),
+    .lookup_zero     (zero),
+    .lookup_nan      (nan),
+    .lookup_saturate (saturate),
+    .square          (square),
+    .power           (square_power)
+  );
+
+  // Weight 1/3 or 1/2, and scale 2/3 or 1
+  nsu_fp32_third #(
+    .FIELD (125)
+  ) u_third_lower (
+    .clk             (clk),
+    .a               (a),
+    .third           (b == 32'h3EAAAAAB),
+    .interpolate     (interpolate),
+    .lookup_base_row (base_row),
+    .lookup_step     (step),
+    .lookup_negative (digit_negative),
+    .lookup_single   (digit_single),
+    .lookup_double   (digit_double),
+    .lookup_exponent (exponent),
+    .lookup_zero     (zero),
+    .lookup_nan      (nan),
+    .lookup_saturate (saturate),
+    .product         (third_lower),
+    .power           (third_power)
+  );
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  nsu_fp32_third #(
+    .FIELD (126)
+  ) u_third_upper (
+    .clk             (clk),
+    .a               (a),
+    .third           (b == 32'h3F2AAAAB),
+    .interpolate     (1'b0),
+    .lookup_base_row ('0),
+    .lookup_step     ('0),
+    .lookup_negative ('0),
+    .lookup_single   ('0),
+    .lookup_double   ('0),
+    .lookup_exponent ('0),
+    .lookup_zero     (1'b0),
+    .lookup_nan      (1'b0),
+    .lookup_saturate (1'b0),
+    .product         (third_upper),
+    .power           ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  nsu_fp32_accumulate u_accumulate (
+    .clk (clk),
+    .a   (a),
+    .b   (b),
+    .sum (accumulated)
+  );
+
+  // Square and exponential on shared rows, checked against both vector sets
+  nsu_fp32_square_exp u_square_exp (
+    .clk     (clk),
+    .a       (a),
+    .softmax (operation == "exp32_negative"),
+    .square  (shared_square),
+    .power   (shared_power)
+  );
+
+  // Result of the operation under test; the third products are told
+  // apart by the constant of the vector being checked
   string         operation;
   int            latency;
+  logic          unary;
   logic [31:0]   observed;
 
   always_comb begin
     case (operation)
-      "fp32_add": observed = sum;
-      "fp32_mul": observed = product;
-      "fp32_max": observed = maximum;
-      default:    observed = power;
+      "fp32_add":        observed = sum;
+      "fp32_mul":        observed = product;
+      "fp32_max":        observed = maximum;
+      "fp32_square":     observed = square;
+      "fp32_third":      observed = third_upper;
+      "fp32_accumulate": observed = accumulated;
+      "exp32_negative":  observed = shared_power;
+      "exp32_lookup":    observed = square_power;
+      default:           observed = power;
     endcase
   end
 
@@ -81,21 +201,27 @@ module fp32_tb;
     end
 
     case (operation)
-      "fp32_add": latency = FP32_ADD_LATENCY;
-      "fp32_mul": latency = FP32_MUL_LATENCY;
-      "fp32_max": latency = 0;
-      "exp32":    latency = FP32_EXP_LATENCY;
-      default:    $fatal(1, "unknown operation %s", operation);
+      "fp32_add":        latency = FP32_ADD_LATENCY;
+      "fp32_mul":        latency = FP32_MUL_LATENCY;
+      "fp32_max":        latency = 0;
+      "exp32":           latency = FP32_EXP_LATENCY;
+      "fp32_square":     latency = FP32_MUL_LATENCY;
+      "fp32_third":      latency = FP32_MUL_LATENCY;
+      "fp32_accumulate": latency = FP32_ADD_LATENCY;
+      "exp32_negative":  latency = FP32_EXP_LATENCY;
+      "exp32_lookup":    latency = FP32_EXP_LATENCY + 1;
+      default:           $fatal(1, "unknown operation %s", operation);
     endcase
+    unary = (operation == "exp32") || (operation == "exp32_negative") || (operation == "exp32_lookup");
 
     file = $fopen(path, "r");
     if (file == 0) begin
       $fatal(1, "cannot open %s", path);
     end
     count = 0;
-    // Binary operations give a b result, exp32 gives x result
+    // Binary operations give a b result, the exponentials x result
     while (count < MAXIMUM && $fgets(line, file) > 0) begin
-      if (latency == FP32_EXP_LATENCY) begin
+      if (unary) begin
         second[count] = 32'd0;
         fields = 1 + $sscanf(line, "%h %h", first[count], expected[count]);
       end else begin
@@ -137,10 +263,28 @@ module fp32_tb;
   end
 
   task automatic check(input logic [19:0] n);
-    if (observed !== expected[n]) begin
+    logic [31:0] result;
+    logic [31:0] shared;
+    result = observed;
+    if ((operation == "fp32_third") && ((second[n] == 32'h3EAAAAAB) || (second[n] == 32'h3F000000))) begin
+      result = third_lower;
+    end
+
+    // The square and exponential on shared rows answers the square vectors
+    // too, and the lower third product the interpolated exponentials
+    shared = result;
+    if (operation == "fp32_square") begin
+      shared = shared_square;
+    end
+    if (operation == "exp32_lookup") begin
+      shared = third_power;
+    end
+
+    if ((result !== expected[n]) || (shared !== expected[n])) begin
       errors++;
       if (errors <= 10) begin
-        $display("mismatch %s %08h %08h got %08h expected %08h", operation, first[n], second[n], observed, expected[n]);
+        $display("mismatch %s %08h %08h got %08h and %08h expected %08h", operation, first[n], second[n],
+                 result, shared, expected[n]);
       end
     end
   endtask

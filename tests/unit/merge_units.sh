@@ -150,6 +150,25 @@ done
 run_bad merge_bad "$build/merge_tb/Vmerge_tb" \
   +stimulus="$build/vectors/merge_${seed}_stimulus.txt" +expected="$build/vectors/merge_bad_expected.txt"
 
+# -----------------------------------------------------------------------------
+# Four-state simulator
+# -----------------------------------------------------------------------------
+
+# The four-state reset check runs the design in Icarus Verilog, so the bench
+# is compiled there as well and runs one seed. A stimulus cut short, whose
+# later writes never come, must fail.
+head -n 300 "$build/vectors/merge_${seed}_stimulus.txt" > "$build/vectors/merge_short_stimulus.txt"
+if iverilog -g2012 -o "$build/merge_tb.vvp" $units "$unit/merge_tb.sv" > "$build/merge_tb.icarus.log" 2>&1; then
+  run "icarus_merge_${seed}" vvp -n "$build/merge_tb.vvp" \
+    +stimulus="$build/vectors/merge_${seed}_stimulus.txt" +expected="$build/vectors/merge_${seed}_expected.txt"
+  run_bad icarus_merge_bad vvp -n "$build/merge_tb.vvp" \
+    +stimulus="$build/vectors/merge_short_stimulus.txt" +expected="$build/vectors/merge_${seed}_expected.txt"
+else
+  grep -v "sorry: constant selects" "$build/merge_tb.icarus.log" | head -10
+  echo "FAIL icarus build merge_tb"
+  failures=$((failures + 1))
+fi
+
 if [ "$failures" -ne 0 ]; then
   echo "FAIL merge units: $failures"
   exit 1

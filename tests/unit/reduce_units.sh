@@ -20,7 +20,9 @@ unit=$root/tests/unit
 rtl=$root/rtl
 
 arithmetic="$rtl/nsu_pkg.sv $rtl/nsu_exp2_table.sv $rtl/nsu_multiplier_24.sv $rtl/nsu_fp32_add.sv
-            $rtl/nsu_fp32_mul.sv $rtl/nsu_fp32_max.sv $rtl/nsu_fp32_exp.sv"
+            $rtl/nsu_fp32_mul.sv $rtl/nsu_fp32_max.sv $rtl/nsu_fp32_exp.sv $rtl/nsu_exp_argument_rows.sv
+            $rtl/nsu_exp_table_read.sv $rtl/nsu_exp_interpolation_rows.sv $rtl/nsu_fp32_accumulate.sv
+            $rtl/nsu_fp32_square.sv $rtl/nsu_fp32_third.sv $rtl/nsu_fp32_square_exp.sv $rtl/nsu_fp32_exp_lookup.sv"
 reduce="$arithmetic $rtl/nsu_clock_gate.sv $unit/apply_icg_model.sv $rtl/nsu_beat_reduce.sv
         $rtl/nsu_welford_combine.sv $rtl/nsu_segment_reduce.sv"
 
@@ -48,6 +50,13 @@ lint nsu_fp32_add $rtl/nsu_fp32_add.sv
 lint nsu_fp32_mul $rtl/nsu_multiplier_24.sv $rtl/nsu_fp32_mul.sv
 lint nsu_fp32_max $rtl/nsu_fp32_max.sv
 lint nsu_fp32_exp $rtl/nsu_exp2_table.sv $rtl/nsu_fp32_exp.sv
+exponential="$rtl/nsu_exp2_table.sv $rtl/nsu_exp_argument_rows.sv $rtl/nsu_exp_table_read.sv
+             $rtl/nsu_exp_interpolation_rows.sv"
+lint nsu_fp32_accumulate $rtl/nsu_fp32_accumulate.sv
+lint nsu_fp32_square $exponential $rtl/nsu_fp32_square.sv
+lint nsu_fp32_third $exponential $rtl/nsu_fp32_third.sv
+lint nsu_fp32_square_exp $exponential $rtl/nsu_fp32_square_exp.sv
+lint nsu_fp32_exp_lookup $exponential $rtl/nsu_fp32_exp_lookup.sv
 lint nsu_segment_reduce $reduce
 
 # -----------------------------------------------------------------------------
@@ -58,6 +67,13 @@ for operation in fp32_add fp32_mul fp32_max exp32; do
   python3 "$root/model/nsu_numerics.py" vectors "$operation" "$count" "$seed" > "$build/vectors/$operation.vec"
   python3 "$unit/fp32_vectors.py" "$operation" "$seed" > "$build/vectors/${operation}_corner.vec"
 done
+
+# The reduction unit's own arithmetic, random and corner vectors in one file
+units="fp32_square fp32_third fp32_accumulate exp32_negative"
+for operation in $units; do
+  python3 "$unit/fp32_vectors.py" "$operation" "$seed" "$count" > "$build/vectors/$operation.vec"
+done
+cp "$build/vectors/exp32_negative.vec" "$build/vectors/exp32_lookup.vec"
 
 cases="layernorm softmax mixed special zeros malformed gaps reset"
 for name in $cases; do
@@ -81,6 +97,7 @@ open(sys.argv[2], "w").write("\n".join(lines))
 }
 
 flip "$build/vectors/fp32_add.vec" "$build/vectors/fp32_add_bad.vec" 6 2 1
+flip "$build/vectors/fp32_third.vec" "$build/vectors/fp32_third_bad.vec" 12 2 1
 flip "$build/vectors/mixed_${seed}_expected.hex" "$build/vectors/mixed_bad_expected.hex" 10 10 256
 
 # -----------------------------------------------------------------------------
@@ -132,6 +149,9 @@ for operation in fp32_add fp32_mul fp32_max exp32; do
   run "${operation}_corner" "$build/fp32_tb/Vfp32_tb" +op="$operation" \
     +vectors="$build/vectors/${operation}_corner.vec"
 done
+for operation in $units exp32_lookup; do
+  run "$operation" "$build/fp32_tb/Vfp32_tb" +op="$operation" +vectors="$build/vectors/$operation.vec"
+done
 for name in $cases; do
   for run_seed in $seed $((seed + 1)); do
     run "reduce_${name}_${run_seed}" "$build/reduce_tb/Vreduce_tb" \
@@ -141,8 +161,28 @@ for name in $cases; do
 done
 
 run_bad fp32_add_bad "$build/fp32_tb/Vfp32_tb" +op=fp32_add +vectors="$build/vectors/fp32_add_bad.vec"
+run_bad fp32_third_bad "$build/fp32_tb/Vfp32_tb" +op=fp32_third +vectors="$build/vectors/fp32_third_bad.vec"
 run_bad reduce_bad "$build/reduce_tb/Vreduce_tb" \
   +stimulus="$build/vectors/mixed_${seed}_stimulus.hex" +expected="$build/vectors/mixed_bad_expected.hex"
+
+# -----------------------------------------------------------------------------
+# Four-state simulator
+# -----------------------------------------------------------------------------
+
+# The four-state reset check runs the design in Icarus Verilog, so the unit
+# is compiled there as well and runs its shortest case, once as it is and
+# once against a corrupted record
+flip "$build/vectors/zeros_${seed}_expected.hex" "$build/vectors/zeros_bad_expected.hex" 20 10 1
+if iverilog -g2012 -o "$build/reduce_tb.vvp" $reduce "$unit/reduce_tb.sv" > "$build/reduce_tb.icarus.log" 2>&1; then
+  run "icarus_reduce_zeros_${seed}" vvp -n "$build/reduce_tb.vvp" \
+    +stimulus="$build/vectors/zeros_${seed}_stimulus.hex" +expected="$build/vectors/zeros_${seed}_expected.hex"
+  run_bad icarus_reduce_bad vvp -n "$build/reduce_tb.vvp" \
+    +stimulus="$build/vectors/zeros_${seed}_stimulus.hex" +expected="$build/vectors/zeros_bad_expected.hex"
+else
+  grep -v "sorry: constant selects" "$build/reduce_tb.icarus.log" | head -10
+  echo "FAIL icarus build reduce_tb"
+  failures=$((failures + 1))
+fi
 
 if [ "$failures" -ne 0 ]; then
   echo "FAIL reduce units: $failures"
