@@ -10,9 +10,11 @@ set scratchpad_budget 455
 set operand_budget    365
 set control_budget    455
 
-# Functional operation holds scan_en low. It changes only between the shift
-# and the capture of a test, which run at the shift clock, so its tree to the
-# SE pins of every flop and clock gate is timed in the shift mode.
+# Functional operation holds scan_en low, as the interface requires in its
+# section 1, and every bench run asserts it at each edge. It changes only
+# between the shift and the capture of a test, which run at the shift clock,
+# so its tree to the SE pins of every flop and clock gate is timed in the
+# shift mode.
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] nsu.sdc]

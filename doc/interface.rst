@@ -26,6 +26,8 @@ If the read beat is accepted at edge ``t``, the next engine samples
 at edge ``t + 14``. While ``opd_valid`` is low the other operand outputs keep
 the values of the last operand beat.
 
+``scan_en`` must be held low in functional operation.
+
 2 Configuration Registers
 =========================
 

@@ -1695,6 +1695,77 @@ def tuned_rows(case, rows, lengths, mode, magnitudes):
     return layer
 
 
+def variance_edge(variance, after):
+    """Epsilon that puts variance + epsilon on the last FP32 value before
+    bf16(rsqrt32) steps to the next BF16 scale, or on the first value after
+    the step, within the binade of the variance
+
+    Variance and sum then differ by an exact epsilon, so a one-ulp error of
+    the variance moves the sum by one ulp and, on the right side, moves the
+    BF16 scale. Returns the epsilon and the scale across the step, or None.
+    """
+    field = variance >> 23
+    if not 0 < field < 0xFE or variance >> 31:
+        return None
+    top = (field + 1) << 23
+    base = nm.fp32_to_bf16(nm.rsqrt32(variance))
+    if nm.fp32_to_bf16(nm.rsqrt32(top - 1)) == base:
+        return None
+    low, high = variance, top - 1
+    while high - low > 1:
+        middle = (low + high) // 2
+        if nm.fp32_to_bf16(nm.rsqrt32(middle)) == base:
+            low = middle
+        else:
+            high = middle
+    value, across = (high, low) if after else (low, high)
+    epsilon = nm.fp32_sub(value, variance)
+    if epsilon >> 31 or nm.fp32_add(variance, epsilon) != value:
+        return None
+    return epsilon, nm.rsqrt32(across)
+
+
+def edge_rows(case, rows, shapes):
+    """Pairs of layer-norm rows, one on each side of a scale step, for each
+    shape (length and value maker), as entries of mixed_layer"""
+    layer = {}
+    free = list(rows)
+    for length, make in shapes:
+        for _ in range(20):
+            values = padded(make(), length)
+            variance = layernorm_variance(values, length)
+            edges = [variance_edge(variance, after) for after in (False, True)]
+            if all(edges):
+                break
+        else:
+            raise ScheduleError(f"{case.name}: no scale step for a row of length {length}")
+        for epsilon, across in edges:
+            row = free.pop(0)
+            layer[row] = (0, length, values, epsilon)
+            case.edges[row] = across
+    return layer
+
+
+def scale_reads(case, row, record, across):
+    """Read data whose operands all change when the BF16 scale of the row
+    takes its neighbour across the step; address 0 holds gamma 1 and beta 0"""
+    mode, mean, scale = record
+    gamma, beta = bf16(1.0), 0
+    centre = nm.fp32_to_float(nm.bf16_to_fp32(nm.fp32_to_bf16(mean)))
+    spread = 1.0 / nm.fp32_to_float(scale)
+    found = []
+    for _ in range(4000):
+        x = bf16(centre + case.rng.uniform(-60.0, 60.0) * spread)
+        if nm.lane_layernorm(x, mean, scale, gamma, beta) != nm.lane_layernorm(x, mean, across, gamma, beta):
+            found.append(x)
+            if len(found) == 16:
+                break
+    if not found:
+        raise ScheduleError(f"{case.name}: no read of row {row} shows its scale step")
+    values = (found * 16)[:16]
+    case.read(row, 0, values, waits=[(RESULT, case.closing[row], case.bound)])
+
+
 def case_sweep():
     case = Case("sweep", 112, bound=800)
     rng = case.rng
@@ -1752,6 +1823,26 @@ def case_sweep():
             long_layer[row] = (1, length, values, None)
     mixed_layer(case, long_layer)
 
+    # variance one FP32 step from a change of the BF16 scale: three elements
+    # with the first two equal, segments of two halves far apart, and merges
+    # whose weight and scale are not powers of two, each with a far last
+    # element. The spread terms of the segment and merge trees then carry
+    # most of M2.
+    case.edges = {}
+    def first_equal():
+        first = bf16(rng.gauss(0.0, 4.0))
+        return [first, first, bf16(rng.gauss(0.0, 4.0))]
+    def halves():
+        centre = rng.gauss(0.0, 4.0)
+        apart = rng.choice((-1.0, 1.0)) * rng.uniform(2.0, 20.0)
+        return gaussian_row(rng, 8, centre, 0.25) + gaussian_row(rng, 8, centre + apart, 0.25)
+    def far_last(length):
+        return lambda: gaussian_row(rng, length - 1, 0.0, 1.0) + [bf16(rng.choice((-1.0, 1.0)) * rng.uniform(8.0, 40.0))]
+    shapes = [(3, first_equal)] * 8 + [(16, halves)] * 10
+    shapes += [(length, far_last(length)) for length in (17, 26, 39, 52)]
+    edges = edge_rows(case, list(range(10, 16)) + list(range(78, 96)) + list(range(102, 128)), shapes)
+    mixed_layer(case, edges)
+
     # final records, for read data placed around them
     model = NsuModel()
     for beat in case.results:
@@ -1781,6 +1872,8 @@ def case_sweep():
 
     for row in list(layer) + list(long_layer):
         revealing_reads(case, row, model.final_record(row))
+    for row, across in case.edges.items():
+        scale_reads(case, row, model.final_record(row), across)
     return case
 
 

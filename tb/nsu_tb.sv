@@ -340,6 +340,15 @@ module nsu_tb;
   end
 
   // ===========================================================================
+  // Functional mode
+  // ===========================================================================
+
+  always @(posedge clk) begin
+    scan_low: assert (scan_en === 1'b0)
+      else fail($sformatf("scan_en %b in functional operation", scan_en));
+  end
+
+  // ===========================================================================
   // Edge process: sample, check, then drive the next cycle
   // ===========================================================================
 
