@@ -38,6 +38,7 @@ give each expected operand.
 """
 
 import argparse
+import bisect
 from fractions import Fraction
 import math
 import pathlib
@@ -851,6 +852,129 @@ def case_long_rows():
     return case
 
 
+def carry_arguments():
+    """Negative exp32 arguments in (-4, -1] whose product D * K lies one or two
+    below a multiple of 2^20"""
+    inverse = pow(nm.LOG2E_Q20, -1, 1 << 20)
+    arguments = []
+    for low in ((1 << 20) - 2, (1 << 20) - 1):
+        residue = low * inverse % (1 << 20)
+        for binade in (0, 1):
+            for whole in range(1 << binade, 2 << binade):
+                scaled = (whole << 20) | residue
+                for dropped in range(1 << (3 - binade)):
+                    significand = (scaled << (3 - binade)) | dropped
+                    arguments.append(nm.FP32_SIGN | ((127 + binade) << 23) | (significand & 0x7FFFFF))
+    return arguments
+
+
+def exp32_next(d):
+    """exp32 of a negative argument in (-4, -1] taken with Y one higher"""
+    binade = ((d >> 23) & 0xFF) - 127
+    scaled = ((1 << 23) | (d & 0x7FFFFF)) >> (3 - binade)
+    product = ((scaled * nm.LOG2E_Q20) >> 20) + 1
+    whole, fraction = product >> 20, product & ((1 << 20) - 1)
+    if fraction:
+        whole, fraction = whole + 1, (1 << 20) - fraction
+    index, remainder = fraction >> 14, fraction & ((1 << 14) - 1)
+    base = nm.EXP2_TABLE[index]
+    mantissa = base + (((nm.EXP2_TABLE[index + 1] - base) * remainder) >> 14)
+    return ((127 - whole) << 23) | (mantissa & 0x7FFFFF)
+
+
+def carry_layer_segment(rng):
+    """Layer-norm segment whose FP32 mean lies a carry argument below a BF16
+    value; returns the values, the record, the argument and that value
+
+    Two leaves in different beats are swept, one near the other values and
+    one tiny, so that the mean takes values a few FP32 steps apart.
+    """
+    distances = {}
+    for argument in carry_arguments():
+        kind, sign, significand, exponent = nm.decode(argument, nm.FP32_MANTISSA)
+        distances[significand << (exponent + 30)] = argument
+
+    def beat(values):
+        leaves = [(1, nm.bf16_to_fp32(value), 0) for value in values]
+        return nm.welford_combine(nm.welford_combine(leaves[0], leaves[1]),
+                                  nm.welford_combine(leaves[2], leaves[3]))
+
+    for _ in range(8):
+        values = gaussian_row(rng, 16, 5.0, 0.5)
+        first = nm.welford_combine(beat(values[0:4]), beat(values[4:8]))
+        near = sorted(set(gaussian_row(rng, 64, 5.0, 0.5)))
+        tiny = sorted({(rng.getrandbits(1) << 15) | (rng.randint(115, 120) << 7) | rng.getrandbits(7)
+                       for _ in range(512)})
+        third = {value: beat(values[8:11] + [value]) for value in near}
+        fourth = {value: beat(values[12:15] + [value]) for value in tiny}
+        for value_near, record_near in third.items():
+            for value_tiny, record_tiny in fourth.items():
+                count, mean, m2 = nm.welford_combine(first, nm.welford_combine(record_near, record_tiny))
+                kind, sign, significand, exponent = nm.decode(mean, nm.FP32_MANTISSA)
+                for distance, argument in distances.items():
+                    total = (significand << (exponent + 30)) + distance
+                    shift = total.bit_length() - 8
+                    if total & ((1 << shift) - 1):
+                        continue
+
+                    # BF16 of total * 2^-30
+                    maximum = ((shift + 104) << 7) | ((total >> shift) & 0x7F)
+                    values[11], values[15] = value_near, value_tiny
+                    if (nm.fp32_sub(mean, maximum << 16) == argument
+                            and nm.layernorm_segment(values, 16) == (16, mean, m2)):
+                        return values, (mean, m2), argument, maximum
+    raise ScheduleError("no layer-norm mean lies a carry argument below a BF16 value")
+
+
+def carry_softmax_segment(rng, running, argument, maximum):
+    """Softmax segment with the given maximum whose merge with the running
+    layer-norm record puts 1/sum just below a BF16 rounding midpoint
+
+    Four elements are set in turn, each from a finer range below the
+    maximum, so that exp32 with Y one higher (a smaller sum) would carry
+    1/sum across the midpoint. Returns the values and both scales.
+    """
+    top = nm.fp32_to_float(nm.bf16_to_fp32(maximum))
+    stages = [(1, 0.25, 6.0), (5, 3.0, 12.0), (9, 8.0, 20.0), (13, 14.0, 30.0)]
+
+    def scales(values):
+        segment = nm.softmax_segment(values, 16)
+        merged = nm.softmax_merge(running, segment)
+        if merged[0] != maximum << 16:
+            raise ScheduleError("segment maximum is not the row maximum")
+        carried = nm.fp32_add(nm.fp32_mul(running[1], exp32_next(argument)), segment[1])
+        return nm.fp32_div(nm.FP32_ONE, merged[1]), nm.fp32_div(nm.FP32_ONE, carried)
+
+    def below(position, value):
+        values[position] = value
+        return scales(values)[0] < middle
+
+    for _ in range(20):
+        values = [bf16(top - 2.0 - abs(rng.gauss(0.0, 3.0))) for _ in range(16)]
+        values[7] = maximum
+        for position, low, high in stages:
+            values[position] = bf16(top - high)
+        scale = scales(values)[0]
+        middle = ((scale >> 16) << 16) | 0x8000
+        if middle >= scale:
+            middle -= 1 << 16
+
+        # largest elements that keep 1/sum at or above the midpoint, the last
+        # one the smallest that takes it below
+        for stage, (position, low, high) in enumerate(stages):
+            candidates = sorted({bf16(top - high + (high - low) * step / 4000) for step in range(4001)},
+                                key=lambda value: nm.fp32_to_float(nm.bf16_to_fp32(value)))
+            first = bisect.bisect_left(candidates, True, key=lambda value: below(position, value))
+            if stage < len(stages) - 1:
+                first -= 1
+            values[position] = candidates[min(max(first, 0), len(candidates) - 1)]
+
+        scale, carried = scales(values)
+        if nm.fp32_to_bf16(scale) != nm.fp32_to_bf16(carried):
+            return values, scale, carried
+    raise ScheduleError("no softmax segment puts 1/sum beside a BF16 midpoint")
+
+
 def case_config():
     case = Case("config", 103)
     rng = case.rng
@@ -929,6 +1053,32 @@ def case_config():
 
     for rows, values, length, last in layers:
         read_layer(case, rows, values, length, last)
+
+    # A row opened in layer norm and closed in softmax. The merge takes exp32
+    # of the FP32 mean less the segment maximum, an argument whose product
+    # D * K ends one or two below a carry into Y, which no two BF16 maxima
+    # give. An error of two in the product then shows in the operands.
+    row = 64
+    layer_values, running, argument, maximum = carry_layer_segment(rng)
+    softmax_values, scale, carried = carry_softmax_segment(rng, running, argument, maximum)
+    case.length(32)
+    case.segment(row, 0, layer_values)
+    case.mode(1)
+    last = case.segment(row, 16, softmax_values)
+
+    # read data whose operands change with the BF16 scale
+    top = nm.fp32_to_float(nm.bf16_to_fp32(maximum))
+    revealing = []
+    for _ in range(4000):
+        x = bf16(top - rng.uniform(0.0, 6.0))
+        if nm.lane_softmax(x, maximum << 16, scale) != nm.lane_softmax(x, maximum << 16, carried):
+            revealing.append(x)
+            if len(revealing) == 16:
+                break
+    else:
+        raise ScheduleError(f"{case.name}: no read of row {row} shows its scale step")
+    case.read(row, 0, revealing, waits=[(RESULT, last, case.bound)])
+    case.read(row, 16, softmax_values)
     return case
 
 
