@@ -10,6 +10,7 @@ SHELL        := /bin/bash
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 NUM_CORES    ?= 6
+PYTHON_EXE   ?= python3
 
 BUILD        := build/flow
 SIGNOFF_OUT  := build/signoff
@@ -19,10 +20,13 @@ export TMPDIR := /tmp
 
 .PHONY: help
 help:
-	@echo "synth floorplan pdn scan gplace place    flow stages, each after the one before"
-	@echo "report image check                       timing, picture, floorplan and scan check"
-	@echo "ci ci-signoff ci-flow                    continuous integration"
-	@echo "clean-flow                               remove the flow's build folder"
+	@echo "synth floorplan pdn scan replicate gplace place   flow stages, in order"
+	@echo "cts groute route final gds                         clock tree, routing, final database and GDS"
+	@echo "views                                             hand-off views"
+	@echo "checks signoff                                    own checks of the routed database, full sign-off"
+	@echo "report image check                                timing, picture, floorplan and scan check"
+	@echo "ci ci-signoff ci-flow                             continuous integration"
+	@echo "clean-flow                                        remove the flow's build folder"
 
 # ==============================================================================
 # Libraries
@@ -33,6 +37,9 @@ LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 MACROS       := fakeram_256x128 fakeregfile_128x64
 
 lib_group = $(sort $(wildcard $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_*_$(vt)VT_$(2)_nldm_2*.lib*)))
+
+# Core width and height in um, frozen with the RTL
+export NSU_OUTLINE   := 293.112 183.060
 
 export NSU_PLATFORM  := $(PLATFORM_DIR)
 export NSU_BUILD     := $(BUILD)
@@ -75,25 +82,28 @@ $(NETLIST): $(RTL_FILES) design.json flow/config.mk flow/synth.tcl constraints/f
 	grep -E "Chip area|cells$$" $(SYNTH_DIR)/reports/synth_stat.txt | tail -2
 
 # ==============================================================================
-# Floorplan, power grid and scan
+# Floorplan, power grid, scan and register copies
 # ==============================================================================
 
 FLOORPLAN    := $(BUILD)/2_1_floorplan.odb
 PDN          := $(BUILD)/2_2_pdn.odb
 SCAN         := $(BUILD)/2_3_scan.odb
+REPLICATE    := $(BUILD)/2_4_replicate.odb
 
 # Every stage reads the shared loader and the constraints
 STAGE_COMMON := flow/load.tcl $(wildcard constraints/*.sdc)
 
-# One OpenROAD session a stage, logged and timed
+# One OpenROAD session a stage, logged and timed, with the stage's own
+# variables in the third argument
 stage = mkdir -p $(BUILD)/logs; SECONDS=0; \
-        $(OPENROAD) $(1) 2>&1 | tee $(BUILD)/logs/$(notdir $(2:.odb=.log)); \
+        $(3) $(OPENROAD) $(1) 2>&1 | tee $(BUILD)/logs/$(notdir $(2:.odb=.log)); \
         echo "time: $(notdir $(2:.odb=)) $$SECONDS s"
 
-.PHONY: floorplan pdn scan
+.PHONY: floorplan pdn scan replicate
 floorplan: $(FLOORPLAN)
 pdn: $(PDN)
 scan: $(SCAN)
+replicate: $(REPLICATE)
 
 $(FLOORPLAN): $(NETLIST) flow/floorplan.tcl flow/pins.tcl $(STAGE_COMMON)
 	$(call stage,flow/floorplan.tcl,$@)
@@ -103,6 +113,10 @@ $(PDN): $(FLOORPLAN) flow/pdn.tcl $(STAGE_COMMON)
 
 $(SCAN): $(PDN) flow/scan.tcl $(STAGE_COMMON)
 	$(call stage,flow/scan.tcl,$@)
+
+# Copies of every register above the fanout limit, before the chains
+$(REPLICATE): $(SCAN) flow/replicate.tcl $(STAGE_COMMON)
+	$(call stage,flow/replicate.tcl,$@,NSU_INPUT=$(SCAN) NSU_OUTPUT=$@)
 
 # ==============================================================================
 # Placement
@@ -115,11 +129,77 @@ PLACE        := $(BUILD)/3_2_place.odb
 gplace: $(GLOBAL_PLACE)
 place: $(PLACE)
 
-$(GLOBAL_PLACE): $(SCAN) flow/global_place.tcl flow/pins.tcl $(STAGE_COMMON)
+$(GLOBAL_PLACE): $(REPLICATE) flow/global_place.tcl flow/pins.tcl $(STAGE_COMMON)
 	$(call stage,flow/global_place.tcl,$@)
 
 $(PLACE): $(GLOBAL_PLACE) flow/place.tcl $(STAGE_COMMON)
 	$(call stage,flow/place.tcl,$@)
+
+# ==============================================================================
+# Clock tree, routing and final database
+# ==============================================================================
+
+CTS          := $(BUILD)/4_1_cts.odb
+CTS_REPAIR   := $(BUILD)/4_2_cts_repair.odb
+GLOBAL_ROUTE := $(BUILD)/5_1_global_route.odb
+ROUTE        := $(BUILD)/5_2_route.odb
+FINAL        := $(BUILD)/6_final.odb
+GDS          := $(BUILD)/6_final.gds
+
+.PHONY: cts groute route final gds
+cts: $(CTS_REPAIR)
+groute: $(GLOBAL_ROUTE)
+route: $(ROUTE)
+final: $(FINAL)
+gds: $(GDS)
+
+$(CTS): $(PLACE) flow/cts.tcl $(STAGE_COMMON)
+	$(call stage,flow/cts.tcl,$@)
+
+$(CTS_REPAIR): $(CTS) flow/cts_repair.tcl $(STAGE_COMMON)
+	$(call stage,flow/cts_repair.tcl,$@)
+
+$(GLOBAL_ROUTE): $(CTS_REPAIR) flow/global_route.tcl $(STAGE_COMMON)
+	$(call stage,flow/global_route.tcl,$@)
+
+$(ROUTE): $(GLOBAL_ROUTE) flow/detail_route.tcl $(STAGE_COMMON)
+	$(call stage,flow/detail_route.tcl,$@)
+
+$(FINAL): $(ROUTE) flow/finish.tcl $(STAGE_COMMON)
+	$(call stage,flow/finish.tcl,$@)
+
+# The layout merged with the cells' GDS. The macros are abstracts without
+# layout, so their cells stay empty.
+KLAYOUT_TECH := $(BUILD)/objects/klayout.lyt
+
+$(GDS): $(FINAL)
+	mkdir -p $(BUILD)/objects
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(BUILD)/objects/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(KLAYOUT_TECH) \
+	  --lef-files $(BUILD)/objects/klayout_tech.lef $(NSU_LEFS) --reference-dir $(BUILD)
+	SECONDS=0; GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=nsu \
+	  -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_gds.log; \
+	echo "time: gds $$SECONDS s"
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+# GDS, LEF abstract, netlist, SPEF and SDC, and a Liberty model for each
+# corner, each written in a session of its own
+VIEWS        := $(BUILD)/views
+
+.PHONY: views
+views: $(FINAL) $(GDS) flow/views.tcl
+	for corner in slow fast; do \
+	  NSU_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$$corner.log; \
+	done
+	cp $(GDS) $(VIEWS)/nsu.gds
+	ls -l $(VIEWS)
 
 # ==============================================================================
 # Reports and checks
@@ -146,6 +226,42 @@ CHECK_INPUT  ?= $(PLACE)
 check:
 	NSU_INPUT=$(CHECK_INPUT) $(OPENROAD) scripts/check_floorplan.tcl
 
+# Own checks of the routed database: latency, fanout, idle against full-load
+# power, utilization and SLVT share, floorplan, pins and scan, signal layers,
+# four-state reset and the scan flush. Each prints a CHECK line, and every
+# one runs before the target fails.
+FINAL_NETLIST := $(BUILD)/6_final.v
+CHECKS_LOG    := $(BUILD)/logs/checks.log
+
+.PHONY: checks
+checks: $(FINAL) $(GDS)
+	rm -f $(CHECKS_LOG); failed=0; \
+	python3 scripts/latency.py rtl $(FINAL_NETLIST) 2>&1 | tee -a $(CHECKS_LOG) || failed=1; \
+	DESIGN=$(FINAL) $(OPENROAD) scripts/fanout.tcl 2>&1 | tee -a $(CHECKS_LOG) || failed=1; \
+	python3 scripts/power_ratio.py $(FINAL_NETLIST) --spef $(BUILD)/6_final.spef 2>&1 | tee -a $(CHECKS_LOG) || failed=1; \
+	DESIGN=$(FINAL) $(OPENROAD) scripts/utilization.tcl 2>&1 | tee -a $(CHECKS_LOG) || failed=1; \
+	NSU_INPUT=$(FINAL) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee -a $(CHECKS_LOG) || failed=1; \
+	python3 scripts/routing_layers.py $(BUILD)/6_final.def 2>&1 | tee -a $(CHECKS_LOG) || failed=1; \
+	python3 scripts/fourstate.py rtl $(FINAL_NETLIST) 2>&1 | tee -a $(CHECKS_LOG) || failed=1; \
+	python3 scripts/scan_flush.py $(FINAL_NETLIST) 2>&1 | tee -a $(CHECKS_LOG) || failed=1; \
+	grep "^CHECK" $(CHECKS_LOG); exit $$failed
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+# Every result from the committed files to GDS, the hand-off views, the full
+# sign-off run and the own checks. Hours long, so outside CI.
+.PHONY: signoff
+signoff: $(GDS)
+	$(MAKE) --no-print-directory views
+	status=0; SECONDS=0; \
+	signoff run signoff/nsu.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/full \
+	  2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
+	echo "time: signoff $$SECONDS s"; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
 # ==============================================================================
 # Continuous integration
 # ==============================================================================
@@ -154,7 +270,7 @@ check:
 ci: ci-signoff ci-flow
 
 ci-signoff:
-	SECONDS=0; signoff run signoff/nsu.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci; \
+	SECONDS=0; signoff run signoff/nsu.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci; \
 	echo "time: signoff $$SECONDS s"
 
 # Through global placement, the early sign-off on that database, then the

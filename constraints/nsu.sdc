@@ -22,7 +22,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Drivers and loads
 # ------------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# Hand-off timing views leave the driver out, since a timing model would
+# count it into every arc from an input
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # ------------------------------------------------------------------------------

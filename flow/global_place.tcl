@@ -4,7 +4,7 @@
 # ==============================================================================
 
 source flow/load.tcl
-load_design $build/2_3_scan.odb
+load_design $build/2_4_replicate.odb
 load_constraints constraints/func.sdc
 load_parasitics
 

@@ -23,14 +23,16 @@ taps after detailed placement.
 Run  Netlist                   Stage           WNS (ps)  TNS (ns)  Hold   Overflow  DRC  Cell area   Record
 ===  ========================  ==============  ========  ========  =====  ========  ===  ==========  ======================
 1    first RTL, default ABC    synthesis                                                 21,132 um2  first_synthesis.rst
-2    first RTL, default ABC    global place    -1,733    -14,085          0.099          26,863 um2  scan_enable_fanout.rst
-3    first RTL, default ABC    global place    -434      -927             0.099          26,814 um2  scan_enable_fanout.rst
+2    first RTL, default ABC    global place    -1,733    -14,085          0.0986         26,863 um2  scan_enable_fanout.rst
+3    first RTL, default ABC    global place    -434      -927             0.0992         26,814 um2  scan_enable_fanout.rst
 4    commit f363173, default   synthesis       -417 (a)  -484                            22,260 um2  abc_script.rst
 5    commit f363173, area ABC  synthesis       +58 (a)   0                               23,591 um2  abc_script.rst
-6    commit f363173, area ABC  detailed place  -84 (b)   -742 (b)  -10.8  0.099          25,756 um2  first_placement.rst
-7    commit f363173, area ABC  detailed place  -14.2     -0.50     -12.0  0.099          25,570 um2  first_placement.rst
-8    commit f363173, area ABC  detailed place  -14.2     -0.50            0.099          25,703 um2  first_placement.rst
-9    commit f363173, area ABC  detailed place  -14.2     -0.50     -12.0  0.099          25,710 um2  first_placement.rst
+6    commit f363173, area ABC  detailed place  -84 (b)   -742 (b)  -10.8  0.0997         25,756 um2  first_placement.rst
+7    commit f363173, area ABC  detailed place  -14.2     -0.50     -12.0  0.0995         25,570 um2  first_placement.rst
+8    commit f363173, area ABC  detailed place  -14.2     -0.50            0.0995         25,703 um2  first_placement.rst
+9    commit f363173, area ABC  detailed place  -14.2     -0.50     -12.0  0.0995         25,710 um2  first_placement.rst
+10   commit f363173, area ABC  detailed place  -0.2      -0.0004   -12.0  0.0995         25,713 um2  first_placement.rst
+11   commit f363173, area ABC  detailed place  +0.7      0         -13.9  0.0986         25,912 um2  first_placement.rst
 ===  ========================  ==============  ========  ========  =====  ========  ===  ==========  ======================
 
 Figures marked (a) were timed on the netlist with no placement, so wires
@@ -75,7 +77,8 @@ floorplan and scan check                    17
 ==========================================  ========
 
 The netlist has 199,361 cells, about three times the planned size, and
-synthesis and global placement grow with it.
+synthesis and global placement grow with it. The register copies stage
+(``make replicate``) joined the flow after this run and took 39 s in run 11.
 
 The mutant check joined the CI step of sign-off afterwards. Run alone on
 4 cores (``signoff run signoff/nsu.toml --only lock,design,bench,mutants``),

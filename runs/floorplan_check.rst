@@ -13,17 +13,18 @@ Flow guards and floorplan check
 ``scripts/check_floorplan.tcl`` holds a placed database to the outline,
 utilization, macro positions and orientations, keep-outs, pin sides and
 layers, the power straps and the scan chains. On the global placement of the
-committed RTL (run 7 of the table) it passed:
+committed RTL (run 11 of the table) it passed, and on its detailed placement
+too:
 
 .. code-block:: text
 
-   Core 305.80 x 191.16 um, aspect 1.600, utilization 54.2%
-   Scan chains: 1428 1428 1428 1429 1428 1428 1428 1429 1428 1428 1428 1429
-                1428 1428 1428 1429, 22852 scan flops
+   Core 305.80 x 191.16 um, aspect 1.600, utilization 54.6%
+   Scan chains: 1469 1470 1470 1470 1469 1470 1470 1470 1469 1470 1470 1470
+                1469 1470 1470 1470, 23516 scan flops
    check_floorplan: all passed
 
-``tests/cases/floorplan_bad.tcl`` writes a copy of that database with three
-faults: ``u_running`` turned to R90, the ``opd_valid`` pin moved to the west
+``tests/cases/floorplan_bad.tcl`` wrote a copy of the global placement of
+run 7 with three faults: ``u_running`` turned to R90, the ``opd_valid`` pin moved to the west
 edge, and chain 3 cut after its first flop. The check then failed with exit
 status 1:
 
@@ -38,9 +39,9 @@ status 1:
    check_floorplan: 6 failed
 
 The check also follows each chain through buffers and inverters and counts
-the inversions, since SDFH shifts through QN. Run on the same database, which
-was stitched before chains of odd length got an inverter at their end, it
-failed on the four chains of 1,429 flops:
+the inversions, since SDFH shifts through QN. On the global placement of
+run 9, which was stitched before chains of odd length got an inverter at
+their end, it failed on the four chains of 1,429 flops:
 
 .. code-block:: text
 

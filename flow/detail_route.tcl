@@ -1,0 +1,43 @@
+# ==============================================================================
+# detail_route.tcl
+# Detailed routing and antenna repair
+# ==============================================================================
+
+source flow/load.tcl
+load_design $build/5_1_global_route.odb
+
+set build_reports $build/reports
+file mkdir $build_reports
+
+if {![grt::have_routes]} {
+  error "detailed route: the database holds no global route"
+}
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+
+set route_arguments [list \
+  -top_routing_layer M7 \
+  -output_drc $build_reports/detail_route_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1]
+
+detailed_route {*}$route_arguments
+
+# Diodes where the routed wires break the antenna rule, then the touched
+# nets again
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas
+  detailed_route {*}$route_arguments
+  incr round
+}
+check_antennas -report_file $build_reports/detail_route_antennas.log
+
+if {![design_is_routed]} {
+  error "detailed route: some nets are not routed"
+}
+
+report_design_area
+write_db $build/5_2_route.odb

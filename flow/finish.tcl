@@ -1,0 +1,39 @@
+# ==============================================================================
+# finish.tcl
+# Filler cells and the final database
+# ==============================================================================
+
+source flow/load.tcl
+load_design $build/5_2_route.odb
+
+# ------------------------------------------------------------------------------
+# Filler
+# ------------------------------------------------------------------------------
+
+set fillers {}
+foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend fillers ${name}_ASAP7_75t_L
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+if {![design_is_routed]} {
+  error "finish: some nets are not routed"
+}
+
+# ------------------------------------------------------------------------------
+# Final views
+# ------------------------------------------------------------------------------
+
+report_design_area
+write_db      $build/6_final.odb
+write_def     $build/6_final.def
+write_verilog $build/6_final.v
+
+# Parasitics for the own power and timing scripts. Sign-off extracts its own.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
