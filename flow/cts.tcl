@@ -76,70 +76,211 @@ clock_tree_synthesis \
 # Macros on the register tree
 # ------------------------------------------------------------------------------
 
-# Leaves of the ungated tree: nets below the root through buffers only that
-# clock at least one register
-proc ungated_leaves {net} {
-  set leaves {}
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# Nets below the root through buffers only
+proc ungated_nets {net} {
+  set nets {}
   set pending [list $net]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set clocks_registers 0
+    lappend nets $net
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[string match BUF* [$master getName]]} {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
         set output [[$iterm getInst] findITerm Y]
         if {[$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
         }
-      } elseif {[string match {*DF*} [$master getName]]} {
-        set clocks_registers 1
       }
     }
-    if {$clocks_registers} {
-      lappend leaves $net
-    }
   }
-  return $leaves
+  return $nets
 }
 
-set leaves {}
-foreach net [ungated_leaves $clock_net] {
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set candidates {}
+foreach net [ungated_nets $clock_net] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set box [[$iterm getInst] getBBox]
-      lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] \
-        [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend candidates [list $net {*}[centre [[$iterm getInst] getBBox]] \
+        [get_property $pin arrival_max_rise]]
     }
   }
 }
-if {[llength $leaves] == 0} {
-  error "cts: no leaf of the ungated tree"
+if {[llength $candidates] == 0} {
+  error "cts: no net in the ungated tree"
 }
 
+# Each macro's clock pins get a buffer of their own, fed from the tree net
+# that brings the clock about 90 ps ahead of the registers around the macro.
+# The macros' inputs need 50 ps of hold, which the registers then meet
+# without hold buffers crowding the pin edges. A wire is counted at 1 ps for
+# each 5 um and the buffer at 20 ps. A net feeds one macro at most.
+set window [expr {30 * $dbu}]
+set lead   90.0
+set macro_pins [dict create]
 foreach entry $macro_clocks {
   lassign $entry inst mterm
-  set iterm [$inst getITerm $mterm]
-  set box   [$iterm getBBox]
-  set x     [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y     [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best {}
-  set best_distance {}
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+  dict lappend macro_pins [$inst getName] [$inst getITerm $mterm]
+}
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+foreach name [dict keys $macro_pins] {
+  set iterms [dict get $macro_pins $name]
+  lassign [centre [[lindex $iterms 0] getBBox]] x y
+
+  set sum 0.0
+  set count 0
+  foreach flop [$block getInsts] {
+    if {![string match SDFH* [[$flop getMaster] getName]]} {
+      continue
+    }
+    lassign [centre [$flop getBBox]] flop_x flop_y
+    if {abs($flop_x - $x) < $window && abs($flop_y - $y) < 2 * $window} {
+      set sum [expr {$sum + [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]}]
+      incr count
     }
   }
-  $iterm connect $best
-  puts [format "Macro clock %s/%s on %s, %.1f um from its driver" \
-    [$inst getName] [$mterm getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  if {$count == 0} {
+    error "cts: no register near $name"
+  }
+  set target [expr {$sum / $count - $lead}]
+
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate net net_x net_y arrival
+    set distance [expr {double(abs($net_x - $x) + abs($net_y - $y)) / $dbu}]
+    if {$distance > 100.0 || [info exists taken($net)]} {
+      continue
+    }
+    set cost [expr {abs($arrival + 20.0 + $distance / 5.0 - $target)}]
+    if {$best eq "" || $cost < [lindex $best 1]} {
+      set best [list $net $cost $distance $arrival]
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no tree net within 100 um of $name"
+  }
+  lassign $best net cost distance arrival
+  set taken($net) $name
+
+  set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_[llength [array names taken]]"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block "[$buffer getName]_clk"]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  foreach iterm $iterms {
+    $iterm connect $output
+  }
+  puts [format "Macro clock %s: buffer on %s, %.1f um, %.1f ps at the driver, %.1f ps wanted (%d registers)" \
+    $name [$net getName] $distance $arrival $target $count]
 }
+
+# ------------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------------------
+
+# A chain that hops between leaves of different latency needs hold buffers
+# on most of its links. Each chain keeps its flops, its first and its last,
+# and is stitched again leaf by leaf: leaves in the order of their first flop
+# on the placed chain, and each leaf's flops in their placed order.
+
+# The scan input that a net reaches, through the repair's buffers
+proc next_scan_input {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  if {[llength $found] > 1} {
+    error "cts: [llength $found] scan inputs behind one net"
+  }
+  return [lindex $found 0]
+}
+
+for {set chain 0} {$chain < 16} {incr chain} {
+  set order {}
+  set flop [next_scan_input [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  while {$flop ne ""} {
+    lappend order $flop
+    set flop [next_scan_input [[$flop findITerm QN] getNet]]
+  }
+  if {[llength $order] < 2} {
+    error "cts: chain $chain has [llength $order] flops"
+  }
+
+  set first [lindex $order 0]
+  set last  [lindex $order end]
+  set leaves {}
+  set members [dict create]
+  foreach flop [lrange $order 1 end-1] {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if {![dict exists $members $leaf]} {
+      lappend leaves $leaf
+    }
+    dict lappend members $leaf $flop
+  }
+
+  set stitched [list $first]
+  foreach leaf $leaves {
+    lappend stitched {*}[dict get $members $leaf]
+  }
+  lappend stitched $last
+  if {[llength $stitched] != [llength $order]} {
+    error "cts: chain $chain lost flops"
+  }
+  for {set index 1} {$index < [llength $stitched]} {incr index} {
+    set driver [lindex $stitched [expr {$index - 1}]]
+    [[lindex $stitched $index] findITerm SI] connect [[$driver findITerm QN] getNet]
+  }
+  puts "Scan chain $chain: [llength $order] flops on [llength $leaves] leaves"
+}
+
+# Buffers that drove only a scan input now drive nothing
+set removed 1
+set buffers 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set loads [expr {[llength [$output getBTerms]] + [llength [$output getITerms]] - 1}]
+    if {$loads == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      incr buffers
+    }
+  }
+}
+puts "Buffers left without a load and removed: $buffers"
 
 # ------------------------------------------------------------------------------
 # Legalization and reports
