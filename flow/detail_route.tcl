@@ -17,8 +17,9 @@ if {![grt::have_routes]} {
 # Detailed routing
 # ------------------------------------------------------------------------------
 
+set_routing_layers -signal M2-M7 -clock M4-M7
+
 set route_arguments [list \
-  -top_routing_layer M7 \
   -output_drc $build_reports/detail_route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1]

@@ -10,8 +10,10 @@ load_design $build/5_2_route.odb
 # Filler
 # ------------------------------------------------------------------------------
 
+# Plain fillers only. Decap cells added after routing can break spacing to
+# the routed wires.
 set fillers {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+foreach name {FILLER FILLERxp5} {
   lappend fillers ${name}_ASAP7_75t_L
 }
 filler_placement $fillers

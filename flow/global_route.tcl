@@ -28,7 +28,6 @@ global_route -congestion_iterations 50 \
 # Repair
 # ------------------------------------------------------------------------------
 
-set repair_tns [expr {[info exists ::env(NSU_REPAIR_TNS)] ? $::env(NSU_REPAIR_TNS) : 100}]
 set hold_margin 10
 
 estimate_parasitics -global_routing
@@ -40,8 +39,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_reports/congestion_repair_design.rpt
 
+# Setup is left to the routed database. At global route it read -50.5 ps,
+# and its repair there ran over 40 minutes for -30.6 ps (run 16).
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns $repair_tns -verbose
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_case_analysis 0 [get_ports scan_en]
