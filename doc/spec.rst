@@ -23,7 +23,8 @@ the per-column gamma and beta, and returns 16 FP8 E4M3 operands after exactly
 14 cycles.
 
 The block is one flat level named ``nsu`` on ASAP7, with one clock ``clk`` at
-909 ps (1.1 GHz), six SRAM macros and about 50,000 placed cells. The apply
+909 ps (1.1 GHz) and six SRAM macros. The plan estimated about 50,000 placed
+cells. The frozen RTL gives about 200,000 after the clock tree. The apply
 lane count ``LANES`` is 8. Pass 1 accepts four elements every cycle
 (4.4 G elements/s) and pass 2 one beat every two cycles (8.8 G elements/s).
 
@@ -475,3 +476,37 @@ loses its taps.
 
 Signals route on M1 to M7. M8 and M9 carry the supply straps and the block's
 supply pins.
+
+8.1 Outline and RTL Freeze
+--------------------------
+
+The RTL is frozen at commit f5d1159. After freeze an RTL change needs a
+reason from a report, a review or a failing test.
+
+The outline was derived from the synthesis of the frozen RTL at 54% starting
+utilization and an aspect ratio of about 1.6:1. Utilization was measured in
+the floorplan stage as the standard-cell area of the mapped netlist, with
+every flop counted as its scan twin (SDFH), plus the macro area, over the
+core area. The die adds four rows (1.08 um) on every side for pin access.
+The frozen figures are listed below.
+
+==========================  ==================  ==============
+Figure                      Value               Note
+==========================  ==================  ==============
+core width x height         293.112 x 183.060   um
+core area                   53,657 um2          aspect 1.601
+die width x height          295.272 x 185.220   um
+die area                    54,690 um2
+standard-cell area          22,812 um2          scan twins
+macro area                  6,180 um2           six macros
+starting utilization        54.0%
+==========================  ==================  ==============
+
+The flow takes the core size from ``NSU_OUTLINE`` in the Makefile, so that
+the outline no longer follows the synthesis.
+
+8.2 Levels
+----------
+
+The block is one flat level, timed flat by sign-off, so no flat-timing
+script across a hierarchy is needed.

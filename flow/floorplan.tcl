@@ -80,10 +80,44 @@ proc find_macro {wrapper} {
   return [lindex $found 0]
 }
 
+# The macros' pins are 24 nm squares on M4, reached only along an M4 track,
+# so each macro moves up (or down at the north edge) by less than a track
+# pitch until its pin centres lie on the tracks. The router finds no access
+# to an SRAM pin half a pitch off its track (run 18).
+proc align_to_tracks {inst} {
+  set block [ord::get_db_block]
+  set grid  [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  set start [lindex [$grid getGridPatternY 0] 0]
+  set pitch [lindex [$grid getGridPatternY 0] 2]
+  set pin {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set pin [$mterm getBBox]
+      break
+    }
+  }
+  set box    [$inst getBBox]
+  set centre [expr {[$box yMin] + ([$pin yMin] + [$pin yMax]) / 2}]
+  set offset [expr {($centre - $start) % $pitch}]
+  if {$offset == 0} {
+    return
+  }
+  set core [$block getCoreArea]
+  lassign [$inst getLocation] x y
+  if {[$box yMax] + $pitch - $offset <= [$core yMax]} {
+    set y [expr {$y + $pitch - $offset}]
+  } else {
+    set y [expr {$y - $offset}]
+  }
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+}
+
 proc place_wrapper {wrapper x y orientation} {
   set inst [find_macro $wrapper]
   place_macro -macro_name [$inst getName] -orientation $orientation -exact \
     -location [list [expr {$::margin + $x}] [expr {$::margin + $y}]]
+  align_to_tracks $inst
   $inst setPlacementStatus FIRM
 }
 

@@ -14,10 +14,18 @@ Each run below was made with the Makefile's stage targets at the slow
 corner, in the functional mode, with ideal clocks and placement parasitics.
 Slack is the worst setup slack and TNS its total, hold is the worst hold
 slack at the fast corner, and overflow is the global placer's final density
-overflow. No run has reached routing yet, so no DRC count exists. Cell area
-is Yosys's standard-cell area after synthesis, the placer's placed cell area
-(taps included) after global placement, and the standard-cell area without
-taps after detailed placement.
+overflow. Cell area is Yosys's standard-cell area after synthesis, the
+placer's placed cell area (taps included) after global placement, and the
+standard-cell area without taps after detailed placement.
+
+From run 12 on, clocks are propagated after the tree and the constraints are
+read again, hold is the worst over both corners with ``scan_en`` free, the
+area after detailed placement and later is the flow's design area (cells,
+taps and macros), and the overflow of a global-route row is the router's
+total. Runs 16 and 17 were stopped during setup repair, and a figure marked e
+was read at that point. No run has finished detailed routing yet, so no DRC
+count exists. (f) Detailed routing of run 18 stopped in its first iteration
+on macro pins that it could not reach (DRT-0255).
 
 ===  ========================  ==============  ========  ========  =====  ========  ===  ==========  ======================
 Run  Netlist                   Stage           WNS (ps)  TNS (ns)  Hold   Overflow  DRC  Cell area   Record
@@ -33,6 +41,17 @@ Run  Netlist                   Stage           WNS (ps)  TNS (ns)  Hold   Overfl
 9    commit f363173, area ABC  detailed place  -14.2     -0.50     -12.0  0.0995         25,710 um2  first_placement.rst
 10   commit f363173, area ABC  detailed place  -0.2      -0.0004   -12.0  0.0995         25,713 um2  first_placement.rst
 11   commit f363173, area ABC  detailed place  +0.7      0         -13.9  0.0986         25,912 um2  first_placement.rst
+12   commit f5d1159, area ABC  synthesis                                                 27,334 um2  clock_tree.rst
+12   commit f5d1159, area ABC  global place    -65.8     -22.8            0.0995         25,582 um2  clock_tree.rst
+12   commit f5d1159, area ABC  detailed place  +0.51     0                0.0995         30,117 um2  clock_tree.rst
+12   commit f5d1159, area ABC  clock tree      -7.88     -0.018    -68.2                             clock_tree.rst
+13   commit f5d1159, area ABC  clock tree                          -245                              clock_tree.rst
+14   commit f5d1159, area ABC  clock tree                          met                               clock_tree.rst
+15   commit f5d1159, area ABC  clock tree      -3.31     -0.005    -1.34                 31,802 um2  clock_tree.rst
+16   commit f5d1159, area ABC  global route    -30.6e                     0                          global_route.rst
+17   commit f5d1159, area ABC  global route    -44.7e                     0                          global_route.rst
+18   commit f5d1159, area ABC  global route    -53.41    -72.3     +10.0  0              31,828 um2  global_route.rst
+18   commit f5d1159, area ABC  detailed route  (f)                                                   macro_pin_access.rst
 ===  ========================  ==============  ========  ========  =====  ========  ===  ==========  ======================
 
 Figures marked (a) were timed on the netlist with no placement, so wires
@@ -54,6 +73,10 @@ A record is kept for each run that decided something, failed ones too:
 * ``first_placement.rst``: placed timing and the worst paths.
 * ``power_grid.rst``: pitch of the upper power straps.
 * ``floorplan_check.rst``: the floorplan and scan check on faulty input.
+* ``clock_tree.rst``: macro clocks and scan order against hold.
+* ``global_route.rst``: congestion, and setup repair at global route.
+* ``macro_pin_access.rst``: detailed routing stopped on macro pins off
+  their M4 tracks, and the floorplan fix.
 
 3 Continuous integration
 ========================

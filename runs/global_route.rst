@@ -67,3 +67,11 @@ Run    Setup repair at this stage   WNS (ps)   TNS (ns)   Hold (ps)   Result
 
 Setup in run 18 is an estimate from global-route parasitics. It has still
 to be timed on the extracted routed database.
+
+4 Picture
+=========
+
+``global_route.png`` shows the database of run 18, drawn by
+``scripts/layout_png.py`` from its DEF: the four SRAMs in two pairs on the
+south edge of the pass-2 half, ``u_running`` in the south of pass 1 and
+``u_final`` under the north edge between the passes.

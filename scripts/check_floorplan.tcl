@@ -69,7 +69,8 @@ if {$utilization < 50 || $utilization > 66} {
 # ------------------------------------------------------------------------------
 
 # Pins face west in R0 and MX, east in MY and R180. Every macro stands
-# upright, flush with the core edge or 14 um from it.
+# upright, flush with the core edge or 14 um from it. Flush allows the
+# shift of less than one M4 pitch that puts the pins on their tracks.
 set facing {
   u_gamma0 west u_beta0 east u_gamma1 west u_beta1 east
   u_running west u_final east
@@ -92,9 +93,27 @@ dict for {wrapper side} $facing {
   set box [$inst getBBox]
   foreach gap [list [expr {[$box xMin] - [$core xMin]}] [expr {[$core xMax] - [$box xMax]}] \
                     [expr {[$box yMin] - [$core yMin]}] [expr {[$core yMax] - [$box yMax]}]] {
-    if {$gap < 0 || ($gap > 0 && [um $gap] < $spacing)} {
+    if {$gap < 0 || ([um $gap] >= 0.048 && [um $gap] < $spacing)} {
       fail [format "%s: %.2f um from the core edge" $wrapper [um $gap]]
     }
+  }
+}
+
+# Every signal pin of a macro centred on an M4 track, since the router
+# reaches those 24 nm pins only along their track
+set grid  [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$grid getGridPatternY 0] track_start track_count track_pitch
+foreach {wrapper inst} $macros {
+  set off_track 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    if {(([$box yMin] + [$box yMax]) / 2 - $track_start) % $track_pitch != 0} {
+      incr off_track
+    }
+  }
+  if {$off_track} {
+    fail "$wrapper: $off_track pins off the M4 tracks"
   }
 }
 
