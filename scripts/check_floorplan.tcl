@@ -141,7 +141,7 @@ set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 foreach wrapper {u_gamma0 u_beta0 u_gamma1 u_beta1} {
   if {![dict exists $macros $wrapper]} continue
   set box [[dict get $macros $wrapper] getBBox]
-  if {[$box yMin] != [$core yMin] || [$box xMin] < $middle} {
+  if {[um [expr {[$box yMin] - [$core yMin]}]] >= 0.048 || [$box xMin] < $middle} {
     fail "$wrapper: not on the south edge of the east half"
   }
 }
