@@ -60,6 +60,10 @@ failed as intended:
   FAIL  u_running: 208 pins off the M4 tracks
   FAIL  u_final: 208 pins off the M4 tracks
 
+The check of the SRAMs' place on the south edge allows the same shift. On
+the global placement of the fixed floorplan (``make gplace``) the floorplan
+check passes, and so does ``signoff run --early``.
+
 The fix changes the floorplan, so every stage from the floorplan on must be
 run again. That run had not reached detailed routing when this record was
 written, so whether the router now reaches every macro pin, and how much
