@@ -25,7 +25,10 @@ taps and macros), and the overflow of a global-route row is the router's
 total. Runs 16 and 17 were stopped during setup repair, and a figure marked e
 was read at that point. No run has finished detailed routing yet, so no DRC
 count exists. (f) Detailed routing of run 18 stopped in its first iteration
-on macro pins that it could not reach (DRT-0255).
+on macro pins that it could not reach (DRT-0255). Run 19 is the whole flow
+from the fixed floorplan, stopped in its clock-tree repair. Run 20 is a side
+run of run 15's database with the macros moved onto their tracks (g: in
+detailed routing when this table was written).
 
 ===  ========================  ==============  ========  ========  =====  ========  ===  ==========  ======================
 Run  Netlist                   Stage           WNS (ps)  TNS (ns)  Hold   Overflow  DRC  Cell area   Record
@@ -52,6 +55,10 @@ Run  Netlist                   Stage           WNS (ps)  TNS (ns)  Hold   Overfl
 17   commit f5d1159, area ABC  global route    -44.7e                     0                          global_route.rst
 18   commit f5d1159, area ABC  global route    -53.41    -72.3     +10.0  0              31,828 um2  global_route.rst
 18   commit f5d1159, area ABC  detailed route  (f)                                                   macro_pin_access.rst
+19   commit f5d1159, area ABC  global place    -136.8    -29.9            0.0996                     macro_pin_access.rst
+19   commit f5d1159, area ABC  detailed place  +0.14     0                               30,171 um2  macro_pin_access.rst
+20   run 15, macros on tracks  global route    -50.45              +10.0  0                          macro_pin_access.rst
+20   run 15, macros on tracks  detailed route  (g)                                                   macro_pin_access.rst
 ===  ========================  ==============  ========  ========  =====  ========  ===  ==========  ======================
 
 Figures marked (a) were timed on the netlist with no placement, so wires

@@ -68,3 +68,34 @@ The fix changes the floorplan, so every stage from the floorplan on must be
 run again. That run had not reached detailed routing when this record was
 written, so whether the router now reaches every macro pin, and how much
 memory it needs, is still open.
+
+4 Runs after the fix
+====================
+
+Run 19 took the frozen RTL's netlist through the fixed floorplan again. It
+reached detailed placement at +0.14 ps setup and 56% utilization, and the
+clock tree, and was stopped in the tree's repair to give its memory to run
+20.
+
+Run 20 took the database of run 15, moved its macros onto their tracks by
+the same rule, built the power grid again and ran the committed global and
+detailed route stages on it. It is a side run to learn whether the router
+now reaches the macro pins and how much memory it needs. Its database does
+not come from the committed flow, since its placement predates the fix.
+Global routing again had no overflow, at -50.45 ps on global-route
+parasitics, with hold met after 405 buffers. In detailed routing the first
+iteration passed the point where run 18 stopped with no DRT-0255 error:
+
+::
+
+      Completing 20% with 0 violations.
+      elapsed time = 00:03:16, memory = 32210.61 (MB).
+      Completing 30% with 7838 violations.
+      elapsed time = 00:04:50, memory = 38242.46 (MB).
+      Completing 40% with 7838 violations.
+      elapsed time = 00:07:31, memory = 38194.84 (MB).
+
+The router held about 39 GB with 12 threads, so a detailed route at this
+size leaves no room on this machine for a second flow beside it. Run 20 had
+not finished when this record was written.
+
