@@ -94,8 +94,12 @@ iteration passed the point where run 18 stopped with no DRT-0255 error:
       elapsed time = 00:04:50, memory = 38242.46 (MB).
       Completing 40% with 7838 violations.
       elapsed time = 00:07:31, memory = 38194.84 (MB).
+      Completing 60% with 15680 violations.
+      elapsed time = 00:12:57, memory = 42266.70 (MB).
 
-The router held about 39 GB with 12 threads, so a detailed route at this
-size leaves no room on this machine for a second flow beside it. Run 20 had
-not finished when this record was written.
+The router held 42 GB of the machine's 47 GB with 12 threads at 60% of its
+first iteration, so a detailed route at this size leaves no room for a
+second flow beside it, and fewer threads may be needed. Run 20 was stopped
+there, before the end of its first iteration, so its violation count says
+nothing yet about the routed result.
 
