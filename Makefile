@@ -21,7 +21,7 @@ export TMPDIR := /tmp
 .PHONY: help
 help:
 	@echo "synth floorplan pdn scan replicate gplace place   flow stages, in order"
-	@echo "cts groute route final gds                         clock tree, routing, final database and GDS"
+	@echo "cts groute route eco final gds                     clock tree, routing, timing ECO, final database and GDS"
 	@echo "views                                             hand-off views"
 	@echo "checks signoff                                    own checks of the routed database, full sign-off"
 	@echo "report image check                                timing, picture, floorplan and scan check"
@@ -143,13 +143,15 @@ CTS          := $(BUILD)/4_1_cts.odb
 CTS_REPAIR   := $(BUILD)/4_2_cts_repair.odb
 GLOBAL_ROUTE := $(BUILD)/5_1_global_route.odb
 ROUTE        := $(BUILD)/5_2_route.odb
+ECO          := $(BUILD)/5_3_eco.odb
 FINAL        := $(BUILD)/6_final.odb
 GDS          := $(BUILD)/6_final.gds
 
-.PHONY: cts groute route final gds
+.PHONY: cts groute route eco final gds
 cts: $(CTS_REPAIR)
 groute: $(GLOBAL_ROUTE)
 route: $(ROUTE)
+eco: $(ECO)
 final: $(FINAL)
 gds: $(GDS)
 
@@ -165,7 +167,11 @@ $(GLOBAL_ROUTE): $(CTS_REPAIR) flow/global_route.tcl $(STAGE_COMMON)
 $(ROUTE): $(GLOBAL_ROUTE) flow/detail_route.tcl $(STAGE_COMMON)
 	$(call stage,flow/detail_route.tcl,$@)
 
-$(FINAL): $(ROUTE) flow/finish.tcl $(STAGE_COMMON)
+# Timing repair on extracted parasitics, and the touched nets routed again
+$(ECO): $(ROUTE) flow/eco.tcl flow/gate_skew.tcl $(STAGE_COMMON)
+	$(call stage,flow/eco.tcl,$@)
+
+$(FINAL): $(ECO) flow/finish.tcl $(STAGE_COMMON)
 	$(call stage,flow/finish.tcl,$@)
 
 # The layout merged with the cells' GDS. The macros are abstracts without

@@ -21,18 +21,31 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 set route_arguments [list \
   -output_drc $build_reports/detail_route_drc.rpt \
-  -drc_report_iter_step 5 \
+  -drc_report_iter_step 1 \
   -verbose 1]
+
+# NSU_ROUTE_END_ITER stops the router after the iteration of that number
+# (counted from 0), with its violations left in the database, for a trial
+# that must end in time. The antenna repair, which routes again, is then
+# left out too.
+set end_iteration ""
+if {[info exists ::env(NSU_ROUTE_END_ITER)] && $::env(NSU_ROUTE_END_ITER) ne ""} {
+  set end_iteration $::env(NSU_ROUTE_END_ITER)
+  puts "detailed route: WARNING stops after iteration $end_iteration, violations stay"
+  lappend route_arguments -droute_end_iter $end_iteration
+}
 
 detailed_route {*}$route_arguments
 
 # Diodes where the routed wires break the antenna rule, then the touched
 # nets again
-set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas
-  detailed_route {*}$route_arguments
-  incr round
+if {$end_iteration eq ""} {
+  set round 0
+  while {[check_antennas] && $round < 3} {
+    repair_antennas
+    detailed_route {*}$route_arguments
+    incr round
+  }
 }
 check_antennas -report_file $build_reports/detail_route_antennas.log
 

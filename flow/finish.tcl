@@ -4,7 +4,12 @@
 # ==============================================================================
 
 source flow/load.tcl
-load_design $build/5_2_route.odb
+# The timing ECO's database, or another routed one given by NSU_INPUT
+if {[info exists ::env(NSU_INPUT)]} {
+  load_design $::env(NSU_INPUT)
+} else {
+  load_design $build/5_3_eco.odb
+}
 
 # ------------------------------------------------------------------------------
 # Filler

@@ -1,0 +1,188 @@
+# ==============================================================================
+# eco.tcl
+# Timing ECO on the routed database: repair on extracted parasitics, then
+# route again only the nets whose pins changed or moved
+# ==============================================================================
+
+source flow/load.tcl
+load_design $build/5_2_route.odb
+load_constraints constraints/func.sdc 1
+
+set build_reports $build/reports
+file mkdir $build_reports
+
+set setup_margin 5
+set hold_margin  5
+
+if {![design_is_routed]} {
+  error "eco: the routed database has unrouted nets"
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics of the routed wires
+# ------------------------------------------------------------------------------
+
+# The kit has one set of extraction rules. Each corner reads the SPEF on its
+# own, since one read annotates only the first corner.
+proc read_routed_parasitics {spef} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+define_process_corner -ext_model_index 0 X
+read_routed_parasitics $build/5_3_eco_before.spef
+
+proc report_slack {title} {
+  puts "eco: $title"
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+  unset_case_analysis [get_ports scan_en]
+  puts "With scan_en free:"
+  report_worst_slack -min
+  set_case_analysis 0 [get_ports scan_en]
+}
+report_slack "routed, before repair"
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Net signatures
+# ------------------------------------------------------------------------------
+
+# A net's pins, with each cell's master and place. A net whose signature
+# changes in the repair loses its wires and is routed again.
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+proc inst_states {block} {
+  set states [dict create]
+  foreach inst [$block getInsts] {
+    dict set states [$inst getName] \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  return $states
+}
+
+set nets_before  [net_signatures $block]
+set insts_before [inst_states $block]
+
+# The incremental global route follows the edits from here on
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Slew and capacitance limits on the routed wires first
+repair_design
+
+source flow/gate_skew.tcl
+delay_gate_clocks $setup_margin
+
+repair_timing -setup -setup_margin $setup_margin -verbose
+
+# Hold with scan_en free, as in the earlier stages, so that shift paths are
+# repaired too
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Legalisation of the new and resized cells only
+# ------------------------------------------------------------------------------
+
+set changed {}
+set kept    {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $insts_before $name]} {
+    lappend changed $inst
+    continue
+  }
+  lassign [dict get $insts_before $name] master location status
+  if {[[$inst getMaster] getName] ne $master} {
+    lappend changed $inst
+  } elseif {$status in {PLACED}} {
+    lappend kept $inst
+  }
+}
+puts "eco: [llength $changed] new or resized cells"
+
+foreach inst $kept {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# ------------------------------------------------------------------------------
+# Routing of the touched nets
+# ------------------------------------------------------------------------------
+
+set nets_after [net_signatures $block]
+set touched 0
+dict for {name pins} $nets_after {
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "eco: $touched nets routed again"
+
+global_route -end_incremental -congestion_report_file $build_reports/congestion_eco.rpt
+if {$touched > 0} {
+  set route_arguments [list \
+    -output_drc $build_reports/eco_route_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1]
+  detailed_route {*}$route_arguments
+  set round 0
+  while {[check_antennas] && $round < 3} {
+    repair_antennas
+    detailed_route {*}$route_arguments
+    incr round
+  }
+}
+check_antennas -report_file $build_reports/eco_antennas.log
+
+if {![design_is_routed]} {
+  error "eco: some nets are not routed"
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+read_routed_parasitics $build/5_3_eco.spef
+report_design_area
+report_slack "routed, after repair"
+
+write_db $build/5_3_eco.odb

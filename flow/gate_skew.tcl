@@ -1,0 +1,75 @@
+# ==============================================================================
+# gate_skew.tcl
+# Useful skew for unit clock gates whose enables miss the gating check
+# ==============================================================================
+
+# The unit clock gates sit beside the clock pin and get the clock ahead of
+# the registers that drive their enables, so an enable path that crosses the
+# block can miss the gating check. Such a gate's clock is delayed by buffers
+# on its clock pin alone, one at a time, while the paths launched by the
+# registers behind the gate keep the added delay and the margin. Paths into
+# those registers gain the same delay, and hold repair follows.
+
+proc gated_sinks {net} {
+  set sinks {}
+  foreach pin [get_pins -of_objects $net -filter direction==input] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match {BUF*} [get_property $cell ref_name]]} {
+      set out [get_pins -of_objects $cell -filter direction==output]
+      lappend sinks {*}[gated_sinks [get_nets -of_objects $out]]
+    } else {
+      lappend sinks $cell
+    }
+  }
+  return $sinks
+}
+
+proc launch_slack {cells} {
+  set worst 1e9
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects $cell -filter direction==output] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# One BUFx4 on a gate's clock pin added about 24 ps on placement parasitics
+# (on the clock-tree database of run 21). At most four on one gate.
+proc delay_gate_clocks {margin {buffer BUFx4_ASAP7_75t_L} {step 25}} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach gate [get_cells -filter {ref_name =~ ICG*}] {
+    set name [get_full_name $gate]
+    set enable [get_pins $name/ENA]
+    for {set added 0} {$added < 4} {incr added} {
+      set slack [get_property $enable slack_max]
+      if {$slack eq "" || $slack >= $margin} {
+        break
+      }
+      set sinks [gated_sinks [get_nets -of_objects [get_pins $name/GCLK]]]
+      set before [launch_slack $sinks]
+      if {$before < $margin + $step} {
+        puts "gate skew: $name enable slack $slack ps, registers behind it launch with $before ps: left"
+        break
+      }
+      set location [[$block findInst $name] getLocation]
+      set x [ord::dbu_to_microns [lindex $location 0]]
+      set y [ord::dbu_to_microns [lindex $location 1]]
+      insert_buffer -buffer_cell $buffer -load_pins [get_pins $name/CLK] \
+        -location [list $x $y] -buffer_name skew_${name}_$added \
+        -net_name skew_${name}_$added
+      incr count
+      puts "gate skew: $name enable slack $slack ps, registers behind it $before ps: one buffer on its clock"
+    }
+  }
+  puts "gate skew: $count buffers on clock gates"
+
+  # The incremental update left a clock load cell with a stale slack of
+  # -1,108 ps in a trial; time everything again
+  sta::delays_invalid
+  return $count
+}
