@@ -16,10 +16,13 @@ if {[info exists ::env(NSU_INPUT)]} {
 # ------------------------------------------------------------------------------
 
 # Plain fillers only. Decap cells added after routing can break spacing to
-# the routed wires.
+# the routed wires. The placer fills beside each threshold voltage with its
+# own flavour, so both flavours in use are given.
 set fillers {}
-foreach name {FILLER FILLERxp5} {
-  lappend fillers ${name}_ASAP7_75t_L
+foreach vt {L SL} {
+  foreach name {FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fillers
 check_placement -verbose

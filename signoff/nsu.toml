@@ -38,6 +38,17 @@ name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+# A beat carries four columns from res_col on, and the specification's
+# section 2.1 (Result stream beats) ignores res_col[1:0]
+[[allow]]
+what   = "unread_input"
+names  = ["res_col[0]", "res_col[1]"]
+reason = "the specification ignores res_col[1:0]; a beat always starts at a column that is a multiple of four"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
