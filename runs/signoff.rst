@@ -113,9 +113,7 @@ beside the sign-off run (``build/flow/logs/checks.log``):
   check_floorplan: all passed
   CHECK routing_layers nets above M7 0 PASS
   CHECK fourstate unknown cycles rtl 0/72, 6_final 0/72 limit 0 PASS
-
-The scan flush of the final netlist (``scripts/scan_flush.py``) was still
-simulating when this record was written.
+  CHECK scan_flush chains 16/16 lengths 1352..1353 flops 21646/21646 PASS
 
 ``make views`` wrote the hand-off views of the same database, one corner a
 session: GDS, LEF abstract, netlist, SPEF, SDC, and Liberty for the slow
