@@ -51,6 +51,7 @@ drc            FAIL      3 of 16 rules clean on 114 of the die's 570
                          windows (M2 to M6 spacing, M4 bends, V3 to V5
                          spacing, a V4 width): 198 markers in the 12
                          rules printed, one more rule in report.json
+macros         PASS      11 of 11
 lvs            FAIL      6 of 7: 3,300 shorts in the traced GDS, VDD to
                          VSS among them (metal and vias traced to the
                          cells' pins; the kit has no LVS deck)
