@@ -32,6 +32,9 @@ proc read_routed_parasitics {spef} {
   }
 }
 
+# Wire RC for the repair's estimates on the nets it changes
+load_parasitics
+
 define_process_corner -ext_model_index 0 X
 read_routed_parasitics $build/5_3_eco_before.spef
 
@@ -53,8 +56,15 @@ set block [ord::get_db_block]
 # Net signatures
 # ------------------------------------------------------------------------------
 
-# A net's pins, with each cell's master and place. A net whose signature
-# changes in the repair loses its wires and is routed again.
+# A net's pins, with each cell's footprint and place. A net whose signature
+# changes in the repair loses its wires and is routed again. The kit's
+# threshold flavours share their layout, so a swap of flavour alone keeps
+# the wires.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|SL|R)$} [$master getName] {} name
+  return $name
+}
+
 proc net_signatures {block} {
   set signatures [dict create]
   foreach net [$block getNets] {
@@ -65,7 +75,7 @@ proc net_signatures {block} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]]
     }
     dict set signatures [$net getName] [lsort $pins]
   }
@@ -158,16 +168,63 @@ dict for {name pins} $nets_after {
 puts "eco: $touched nets routed again"
 
 global_route -end_incremental -congestion_report_file $build_reports/congestion_eco.rpt
+
+# The router can stop on a pin without an access point (DRT-1231), on a net
+# that the repair did not touch. The nets of the cell that the message names
+# then lose their wires too, and the router runs again, three times at most.
+proc nets_of_message {block message} {
+  set nets {}
+  foreach token [regexp -all -inline {[^\s(),]+/[^\s(),]+} $message] {
+    set name [string range $token 0 [expr {[string last / $token] - 1}]]
+    foreach candidate [list $name [string map {\\ {}} $name]] {
+      set inst [$block findInst $candidate]
+      if {$inst ne "NULL"} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+          }
+        }
+        break
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+proc route_touched {block arguments} {
+  for {set round 0} {$round < 3} {incr round} {
+    if {![catch {detailed_route {*}$arguments} message]} {
+      return
+    }
+    if {![string match *DRT-1231* $message] && ![string match "*access point*" $message]} {
+      error $message
+    }
+    set nets [nets_of_message $block $message]
+    if {![llength $nets]} {
+      error "eco: no cell named in the router's message: $message"
+    }
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco: [llength $nets] nets without an access point lose their wires: $message"
+  }
+  error "eco: the router still stops after three rounds"
+}
+
 if {$touched > 0} {
   set route_arguments [list \
     -output_drc $build_reports/eco_route_drc.rpt \
     -drc_report_iter_step 5 \
     -verbose 1]
-  detailed_route {*}$route_arguments
+  route_touched $block $route_arguments
   set round 0
   while {[check_antennas] && $round < 3} {
     repair_antennas
-    detailed_route {*}$route_arguments
+    route_touched $block $route_arguments
     incr round
   }
 }
