@@ -7,10 +7,15 @@ include  = "signoff/nsu.limits.toml"
 design   = "design.json"
 patience = 3
 
+# The flow's build folder; -D flow=FOLDER judges another layout of the same
+# synthesis
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/flow/synth/1_2_yosys.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+odb   = "$flow/6_final.odb"
+gds   = "$flow/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
