@@ -23,15 +23,18 @@ read again, hold is the worst over both corners with ``scan_en`` free, the
 area after detailed placement and later is the flow's design area (cells,
 taps and macros), and the overflow of a global-route row is the router's
 total. Runs 16 and 17 were stopped during setup repair, and a figure marked e
-was read at that point. No run has let the router converge, and the DRC
-count of run 21 is in ``detailed_route.rst``. (f) Detailed routing of run 18 stopped in its first iteration
+was read at that point. The DRC count of run 21 is in
+``detailed_route.rst``. (f) Detailed routing of run 18 stopped in its first iteration
 on macro pins that it could not reach (DRT-0255). Run 19 is the whole flow
 from the fixed floorplan, stopped in its clock-tree repair. Run 20 is a side
 run of run 15's database with the macros moved onto their tracks (g:
 stopped at 60% of its first detailed-route iteration). Run 21 is the
 committed flow from run 19's clock tree to a routed GDS; (h) its router was
 stopped after its first iteration, with violations left, and sign-off ran
-on that database.
+on that database. Run 22 is the committed detailed-route stage on run 21's
+global route, run to the end; its setup and hold are sign-off's on the
+extracted layout (hold over SS, TT and FF), and (i) its ECO stage was
+stopped for lack of memory in the router each time.
 
 ===  ========================  ==============  ========  ========  =====  ========  ===  ==========  ======================
 Run  Netlist                   Stage           WNS (ps)  TNS (ns)  Hold   Overflow  DRC  Cell area   Record
@@ -65,6 +68,8 @@ Run  Netlist                   Stage           WNS (ps)  TNS (ns)  Hold   Overfl
 21   run 19's clock tree       clock tree      -30.62    -0.095    +7.03                 31,798 um2  detailed_route.rst
 21   run 19's clock tree       global route    -51.10    -70.2     +9.58  0              31,818 um2  detailed_route.rst
 21   run 19's clock tree       detailed route  (h)                                                   detailed_route.rst
+22   run 21's global route     detailed route  -27.2     -2.43     -11.3            0    31,818 um2  detailed_route.rst
+22   run 21's global route     timing ECO      (i)                                                   detailed_route.rst
 ===  ========================  ==============  ========  ========  =====  ========  ===  ==========  ======================
 
 Figures marked (a) were timed on the netlist with no placement, so wires
@@ -90,9 +95,10 @@ A record is kept for each run that decided something, failed ones too:
 * ``global_route.rst``: congestion, and setup repair at global route.
 * ``macro_pin_access.rst``: detailed routing stopped on macro pins off
   their M4 tracks, and the floorplan fix.
-* ``detailed_route.rst``: run 21 from the clock tree to a routed GDS, the
-  router's memory, and useful skew for clock-gate enables.
-* ``signoff.rst``: the first full ``signoff`` run, on run 21's GDS.
+* ``detailed_route.rst``: runs 21 and 22 from the clock tree to a routed
+  GDS, the router's memory and convergence, useful skew for clock-gate
+  enables, and the timing ECO.
+* ``signoff.rst``: the full ``signoff`` run on run 22's routed GDS.
 
 3 Continuous integration
 ========================

@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. detailed_route.rst
-.. Run 21: the committed flow from the clock tree to a routed GDS
+.. Runs 21 and 22: the committed flow from the clock tree to a routed GDS
 .. ===========================================================================
 
 =================
@@ -128,3 +128,79 @@ DEF, netlist and SPEF in 330 s. ``make gds`` streamed the 278 MB GDS in
 with M2 to M7 shown: the M5 and M6 supply straps make the grid, and the
 dense patches are the wiring at the SRAM pairs on the south edge and at
 the register file.
+
+6 Run 22: routing to the end
+============================
+
+Run 22 is the committed detailed-route stage (commit 5a2ff57) on run 21's
+global route, with no iteration bound, 14 threads and the 40 GB swap file.
+Only a trial of the ECO stage's repair ran beside it for 41 minutes, which
+pushed up to 20 GB into swap. The router ended clean after seven
+iterations in 1 h 44 min (6,686 s for the stage), with a peak of 46.7 GB.
+
+=========  ========================  ==========  ==========
+Iteration  Kind                      Time        Violations
+=========  ========================  ==========  ==========
+0          first                     30 min 43   41,238
+1          optimization              40 min 35   4,256
+2          optimization              18 min 44   2,645
+3          optimization              8 min 16    55
+4          guides tiles              1 min 30    5
+5          guides tiles              0 min 20    5
+6          stubborn tiles            3 min 43    0
+=========  ========================  ==========  ==========
+
+The violations after iteration 2 were spread over the die, 1,392 of the
+report's entries on M2 and 905 on M3, mostly end-of-line keep-out and
+metal spacing beside the cells' pins. No antenna violation was found, as
+the kit has no antenna rules. The finish stage then placed the fillers and
+wrote the final database from ``5_2_route.odb`` (``NSU_INPUT``) in 396 s,
+in the build folder ``build/flow_r22``, and ``make gds`` streamed the
+270 MB GDS in 36 s. ``detailed_route.png`` is now that GDS.
+
+The extraction of the routed database gave a setup slack of -27.25 ps
+(TNS -2.42 ns, 896 endpoints) at the slow corner and a hold slack of
+-11.28 ps, against -51.1 ps estimated at global route.
+
+7 Run 22: timing ECO
+====================
+
+The ECO stage (``make eco``, commit 7debcd9) ran three times on run 22's
+routed database. Its repair reads the extracted parasitics of both corners
+and ended the same way each time:
+
+=============================  ==============  ==============
+Figure                         Before repair   After repair
+=============================  ==============  ==============
+setup WNS, SS                  -27.25 ps       +5.02 ps
+setup endpoints below 0        896             0
+hold WNS, both corners         -11.28 ps       +5.07 ps
+clock-gate buffers             0               2
+cells resized                  0               798 (630 VT swaps)
+hold buffers added             0               111
+nets to route again            0               984
+=============================  ==============  ==============
+
+The slack after repair counts the routed parasitics of the nets that kept
+their wires and wire-load estimates for the nets that the repair made, so
+it is the repair's own figure, not a routed one. The detailed placer moved
+no cell by more than 4.8 um.
+
+Each time, the kernel's out-of-memory handler stopped the stage in the
+router's first iteration (at 10% to 20%), before it wrote a database. The
+session holds the repair's timing data (about 10 GB resident before the
+router started) besides the router's own 40 GB or more, and each attempt
+ran beside a part of the sign-off run of ``signoff.rst``: its mutants, then
+its timing checks, then its main process with 15 GB in swap. The kernel
+logged the stage at 38 to 41 GB resident and a virtual size of 60 to
+67 GB when it was stopped. Run 22 therefore has no ECO database, and
+sign-off judged the database without the ECO. The stage needs the machine
+to itself, or its router in a session of its own.
+
+An earlier trial of the repair alone (a copy of the stage that stopped
+before the router) on the iteration-0 database of run 21 had stopped in
+``repair_design`` with RSZ-0089, since no wire RC was set. The stage now
+loads the kit's wire RC first. It keeps the wires of nets whose cells only
+changed threshold flavour, since the flavours share their layout. A router
+stop on a pin without access point (DRT-1231) frees the named cell's nets,
+and the router runs again.
