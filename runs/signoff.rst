@@ -72,6 +72,7 @@ clocks         FAIL      5 of 10: port registers' clock arrival and one
                          clock pin's slew, section 3
 sdc            PASS      20 of 20
 constrained    PASS      19 of 19
+exceptions     PASS      3 of 3
 ir             FAIL      0 of 2: static drop 3.41% on VDD and 3.08% on VSS
                          against 3%, section 4
 routing        PASS      6 of 6: no open, short or rule violation, no net
