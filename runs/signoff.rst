@@ -17,11 +17,10 @@ f5d1159, detailed routing ended with no violation, no timing ECO. The
 final database was written from ``5_2_route.odb`` into the build folder
 ``build/flow_r22``, which the configuration's ``flow`` variable selects.
 The run started at 22:14 and ran beside the ECO attempts and the own
-checks.
-It ended at 00:47 after 9,161 s with ``SIGNOFF FAIL``: 20 checks passed,
-``ir``, ``drc``, ``lvs`` and ``clocks`` failed, and ``mutants``, ``size``,
-``rtl`` and ``slack`` stood open. ``--record`` wrote 19 figures to
-``runs/signoff.csv``.
+checks. It ended at 00:47 after 9,161 s with ``SIGNOFF FAIL``: 20 checks
+passed, ``ir``, ``drc``, ``lvs`` and ``clocks`` failed, and ``mutants``,
+``size``, ``rtl`` and ``slack`` stood open. ``--record`` wrote 19 figures
+to ``runs/signoff.csv``.
 
 The lines below are the run's own, from its log
 (``build/run22_signoff.log``). Run 21's partial run, on a database that
@@ -65,7 +64,7 @@ mutants        OPEN      1 of 2: 25 of 30 caught over all modules
 macros         PASS      11 of 11
 electrical     PASS      13 of 13
 parasitics     PASS      3 of 3
-slack          FAIL      29 of 36: setup and hold, section 3
+slack          OPEN      29 of 36: setup and hold, section 3
 corners        PASS      11 of 11
 power          PASS      3 of 3
 clocks         FAIL      5 of 10: port registers' clock arrival and one
@@ -83,9 +82,9 @@ faults         N/A       no fault is listed
 record         N/A       19 figures written to ``runs/signoff.csv``
 =============  ========  ==================================================
 
-``slack``, ``clocks`` and ``ir`` were first reached in this run, so no
-pending row named them when it started; they are listed now, as are the
-new figures of ``rtl`` and ``slack``.
+``clocks`` and ``ir`` were first reached in this run, so no pending row
+named them when it started; they are listed now, as are the new figures
+of ``rtl`` and ``slack``.
 
 3 Timing
 ========
