@@ -143,6 +143,7 @@ CTS          := $(BUILD)/4_1_cts.odb
 CTS_REPAIR   := $(BUILD)/4_2_cts_repair.odb
 GLOBAL_ROUTE := $(BUILD)/5_1_global_route.odb
 ROUTE        := $(BUILD)/5_2_route.odb
+ECO_REPAIR   := $(BUILD)/5_3_eco_repair.odb
 ECO          := $(BUILD)/5_3_eco.odb
 FINAL        := $(BUILD)/6_final.odb
 GDS          := $(BUILD)/6_final.gds
@@ -167,9 +168,17 @@ $(GLOBAL_ROUTE): $(CTS_REPAIR) flow/global_route.tcl $(STAGE_COMMON)
 $(ROUTE): $(GLOBAL_ROUTE) flow/detail_route.tcl $(STAGE_COMMON)
 	$(call stage,flow/detail_route.tcl,$@)
 
-# Timing repair on extracted parasitics, and the touched nets routed again
-$(ECO): $(ROUTE) flow/eco.tcl flow/gate_skew.tcl $(STAGE_COMMON)
-	$(call stage,flow/eco.tcl,$@)
+# Edits of the clock tree (clock_skew.tcl) and of the grid over the register
+# files (macro_grid.tcl), timing repair on extracted parasitics, then the
+# touched nets routed again in a session of its own, which holds no timing
+# data beside the router
+ECO_EDITS := flow/clock_skew.tcl flow/macro_grid.tcl
+
+$(ECO_REPAIR): $(ROUTE) flow/eco.tcl flow/gate_skew.tcl $(ECO_EDITS) $(STAGE_COMMON)
+	$(call stage,flow/eco.tcl,$@,NSU_ECO_EDITS="$(ECO_EDITS)")
+
+$(ECO): $(ECO_REPAIR) flow/eco_route.tcl $(STAGE_COMMON)
+	$(call stage,flow/eco_route.tcl,$@)
 
 $(FINAL): $(ECO) flow/finish.tcl $(STAGE_COMMON)
 	$(call stage,flow/finish.tcl,$@)

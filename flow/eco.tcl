@@ -1,10 +1,16 @@
 # ==============================================================================
 # eco.tcl
-# Timing ECO on the routed database: repair on extracted parasitics, then
-# route again only the nets whose pins changed or moved
+# Timing ECO on the routed database, first part: repair on extracted
+# parasitics, and the wires taken off the nets whose pins changed or moved
 # ==============================================================================
 
 source flow/load.tcl
+
+# NSU_ECO_EDITS names scripts of edits made ahead of the repair
+set eco_edits {}
+if {[info exists ::env(NSU_ECO_EDITS)]} {
+  set eco_edits $::env(NSU_ECO_EDITS)
+}
 load_design $build/5_2_route.odb
 load_constraints constraints/func.sdc 1
 
@@ -100,6 +106,18 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
+# Edits
+# ------------------------------------------------------------------------------
+
+foreach edit $eco_edits {
+  puts "eco: edits of $edit"
+  source $edit
+}
+if {[llength $eco_edits]} {
+  report_slack "after the edits, edited nets without wire parasitics"
+}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
@@ -107,7 +125,9 @@ global_route -start_incremental
 repair_design
 
 source flow/gate_skew.tcl
-delay_gate_clocks $setup_margin
+# Clock gates whose enables miss the gating check get clock delay, as long
+# as the registers behind them stay within 25 ps after the mean arrival
+delay_gate_clocks $setup_margin 25
 
 repair_timing -setup -setup_margin $setup_margin -verbose
 
@@ -149,7 +169,7 @@ check_placement -verbose
 global_connect
 
 # ------------------------------------------------------------------------------
-# Routing of the touched nets
+# Wires off the touched nets, and their global route
 # ------------------------------------------------------------------------------
 
 set nets_after [net_signatures $block]
@@ -169,77 +189,9 @@ puts "eco: $touched nets routed again"
 
 global_route -end_incremental -congestion_report_file $build_reports/congestion_eco.rpt
 
-# The router can stop on a pin without an access point (DRT-1231), on a net
-# that the repair did not touch. The nets of the cell that the message names
-# then lose their wires too, and the router runs again, three times at most.
-proc nets_of_message {block message} {
-  set nets {}
-  foreach token [regexp -all -inline {[^\s(),]+/[^\s(),]+} $message] {
-    set name [string range $token 0 [expr {[string last / $token] - 1}]]
-    foreach candidate [list $name [string map {\\ {}} $name]] {
-      set inst [$block findInst $candidate]
-      if {$inst ne "NULL"} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend nets $net
-          }
-        }
-        break
-      }
-    }
-  }
-  return [lsort -unique $nets]
-}
-
-proc route_touched {block arguments} {
-  for {set round 0} {$round < 3} {incr round} {
-    if {![catch {detailed_route {*}$arguments} message]} {
-      return
-    }
-    if {![string match *DRT-1231* $message] && ![string match "*access point*" $message]} {
-      error $message
-    }
-    set nets [nets_of_message $block $message]
-    if {![llength $nets]} {
-      error "eco: no cell named in the router's message: $message"
-    }
-    foreach net $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    puts "eco: [llength $nets] nets without an access point lose their wires: $message"
-  }
-  error "eco: the router still stops after three rounds"
-}
-
-if {$touched > 0} {
-  set route_arguments [list \
-    -output_drc $build_reports/eco_route_drc.rpt \
-    -drc_report_iter_step 5 \
-    -verbose 1]
-  route_touched $block $route_arguments
-  set round 0
-  while {[check_antennas] && $round < 3} {
-    repair_antennas
-    route_touched $block $route_arguments
-    incr round
-  }
-}
-check_antennas -report_file $build_reports/eco_antennas.log
-
-if {![design_is_routed]} {
-  error "eco: some nets are not routed"
-}
-
-# ------------------------------------------------------------------------------
-# Reports
-# ------------------------------------------------------------------------------
-
-read_routed_parasitics $build/5_3_eco.spef
+# The routing of the touched nets is a session of its own (eco_route.tcl),
+# which holds no timing data beside the router. The incremental global
+# route's guides stay in the database.
 report_design_area
-report_slack "routed, after repair"
-
-write_db $build/5_3_eco.odb
+report_slack "repaired, changed nets without wire parasitics"
+write_db $build/5_3_eco_repair.odb

@@ -4,7 +4,7 @@
 # ==============================================================================
 
 source flow/load.tcl
-# The timing ECO's database, or another routed one given by NSU_INPUT
+# The ECO stage's database, or another routed one given by NSU_INPUT
 if {[info exists ::env(NSU_INPUT)]} {
   load_design $::env(NSU_INPUT)
 } else {

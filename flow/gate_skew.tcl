@@ -37,11 +37,45 @@ proc launch_slack {cells} {
   return $worst
 }
 
+# The latest clock arrival at the registers behind a gate, from the mean
+# arrival at all register clock pins
+proc mean_clock_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+
+proc latest_clock_arrival {cells} {
+  set latest -1e9
+  foreach cell $cells {
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$pin eq ""} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF" && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
 # One BUFx4 on a gate's clock pin added about 24 ps on placement parasitics
-# (on the clock-tree database of run 21). At most four on one gate.
-proc delay_gate_clocks {margin {buffer BUFx4_ASAP7_75t_L} {step 25}} {
+# (on the clock-tree database of run 21). At most four on one gate. A gate
+# whose registers would then reach their clock pins more than late ps after
+# the mean arrival keeps its clock, and timing repair takes its enable path:
+# registers on port paths must stay within 5% of the period of the mean
+# (45.5 ps), and in a trial of the ECO stage this step put the scratchpad
+# capture registers, which the clock-tree edits had brought to the mean,
+# back to 50 ps after it.
+proc delay_gate_clocks {margin {late 1e9} {buffer BUFx4_ASAP7_75t_L} {step 25}} {
   set block [ord::get_db_block]
   set count 0
+  set mean [mean_clock_arrival]
   foreach gate [get_cells -filter {ref_name =~ ICG*}] {
     set name [get_full_name $gate]
     set enable [get_pins $name/ENA]
@@ -54,6 +88,12 @@ proc delay_gate_clocks {margin {buffer BUFx4_ASAP7_75t_L} {step 25}} {
       set before [launch_slack $sinks]
       if {$before < $margin + $step} {
         puts "gate skew: $name enable slack $slack ps, registers behind it launch with $before ps: left"
+        break
+      }
+      set offset [expr {[latest_clock_arrival $sinks] - $mean}]
+      if {$offset + $step > $late} {
+        puts [format "gate skew: %s enable slack %.1f ps, registers behind it up to %.1f ps after the mean arrival: left to repair" \
+          $name $slack $offset]
         break
       }
       set location [[$block findInst $name] getLocation]

@@ -1,0 +1,125 @@
+# ==============================================================================
+# eco_route.tcl
+# Timing ECO on the routed database, second part: detailed routing from the
+# guides of the repaired database (eco.tcl), and antenna repair
+# ==============================================================================
+
+source flow/load.tcl
+
+load_design $build/5_3_eco_repair.odb
+
+set build_reports $build/reports
+file mkdir $build_reports
+
+set block [ord::get_db_block]
+
+# The router runs on the whole design from the guides. Started on the
+# repaired database with its wires, its first iteration grew past the
+# machine's memory: 48 GB resident at a fifth of the die on 8 threads, and
+# about 2 GB more every 30 s (run 23), where run 22's routing from guides
+# alone peaked at 46.7 GB on 14 threads. Every signal net therefore loses
+# its wires and keeps its global route: the guides of the first global
+# route, and the incremental global route's for the nets that the ECO
+# changed.
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr stripped
+  }
+}
+puts "eco route: $stripped nets lose their wires"
+
+# Every net that lost its wires needs a guide from the incremental global
+# route, or the router would leave it open
+set open_nets 0
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  incr open_nets
+  if {![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
+  }
+}
+puts "eco route: $open_nets nets to route"
+if {[llength $unguided]} {
+  error "eco route: [llength $unguided] nets without wires have no guide, first [lrange $unguided 0 9]"
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The router can stop on a pin without an access point (DRT-1231). The nets of the cell that the message names
+# then lose their wires too, and the router runs again, three times at most.
+proc nets_of_message {block message} {
+  set nets {}
+  foreach token [regexp -all -inline {[^\s(),]+/[^\s(),]+} $message] {
+    set name [string range $token 0 [expr {[string last / $token] - 1}]]
+    foreach candidate [list $name [string map {\\ {}} $name]] {
+      set inst [$block findInst $candidate]
+      if {$inst ne "NULL"} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+          }
+        }
+        break
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+proc route_touched {block arguments} {
+  for {set round 0} {$round < 3} {incr round} {
+    if {![catch {detailed_route {*}$arguments} message]} {
+      return
+    }
+    if {![string match *DRT-1231* $message] && ![string match "*access point*" $message]} {
+      error $message
+    }
+    set nets [nets_of_message $block $message]
+    if {![llength $nets]} {
+      error "eco route: no cell named in the router's message: $message"
+    }
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco route: [llength $nets] nets without an access point lose their wires: $message"
+  }
+  error "eco route: the router still stops after three rounds"
+}
+
+set route_arguments [list \
+  -output_drc $build_reports/eco_route_drc.rpt \
+  -drc_report_iter_step 1 \
+  -verbose 1]
+if {$open_nets > 0} {
+  route_touched $block $route_arguments
+  set round 0
+  while {[check_antennas] && $round < 3} {
+    repair_antennas
+    route_touched $block $route_arguments
+    incr round
+  }
+}
+check_antennas -report_file $build_reports/eco_antennas.log
+
+if {![design_is_routed]} {
+  error "eco route: some nets are not routed"
+}
+
+report_design_area
+write_db $build/5_3_eco.odb
