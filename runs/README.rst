@@ -34,43 +34,50 @@ stopped after its first iteration, with violations left, and sign-off ran
 on that database. Run 22 is the committed detailed-route stage on run 21's
 global route, run to the end; its setup and hold are sign-off's on the
 extracted layout (hold over SS, TT and FF), and (i) its ECO stage was
-stopped for lack of memory in the router each time.
+stopped for lack of memory in the router each time. Run 23 is the
+committed ECO stage on run 22's routed database: edits of the clock tree's
+delay chains and of the grid over the register files, timing repair, and
+the whole design routed again from its guides; (j) the repair's own
+figures, with no wire on the nets that it changed, and (k) the own OpenSTA
+timing of the final netlist and SPEF, one corner a session (hold at FF).
 
-===  ========================  ==============  ========  ========  =====  ========  ===  ==========  ======================
-Run  Netlist                   Stage           WNS (ps)  TNS (ns)  Hold   Overflow  DRC  Cell area   Record
-===  ========================  ==============  ========  ========  =====  ========  ===  ==========  ======================
-1    first RTL, default ABC    synthesis                                                 21,132 um2  first_synthesis.rst
-2    first RTL, default ABC    global place    -1,733    -14,085          0.0986         26,863 um2  scan_enable_fanout.rst
-3    first RTL, default ABC    global place    -434      -927             0.0992         26,814 um2  scan_enable_fanout.rst
-4    commit f363173, default   synthesis       -417 (a)  -484                            22,260 um2  abc_script.rst
-5    commit f363173, area ABC  synthesis       +58 (a)   0                               23,591 um2  abc_script.rst
-6    commit f363173, area ABC  detailed place  -84 (b)   -742 (b)  -10.8  0.0997         25,756 um2  first_placement.rst
-7    commit f363173, area ABC  detailed place  -14.2     -0.50     -12.0  0.0995         25,570 um2  first_placement.rst
-8    commit f363173, area ABC  detailed place  -14.2     -0.50            0.0995         25,703 um2  first_placement.rst
-9    commit f363173, area ABC  detailed place  -14.2     -0.50     -12.0  0.0995         25,710 um2  first_placement.rst
-10   commit f363173, area ABC  detailed place  -0.2      -0.0004   -12.0  0.0995         25,713 um2  first_placement.rst
-11   commit f363173, area ABC  detailed place  +0.7      0         -13.9  0.0986         25,912 um2  first_placement.rst
-12   commit f5d1159, area ABC  synthesis                                                 27,334 um2  clock_tree.rst
-12   commit f5d1159, area ABC  global place    -65.8     -22.8            0.0995         25,582 um2  clock_tree.rst
-12   commit f5d1159, area ABC  detailed place  +0.51     0                0.0995         30,117 um2  clock_tree.rst
-12   commit f5d1159, area ABC  clock tree      -7.88     -0.018    -68.2                             clock_tree.rst
-13   commit f5d1159, area ABC  clock tree                          -245                              clock_tree.rst
-14   commit f5d1159, area ABC  clock tree                          met                               clock_tree.rst
-15   commit f5d1159, area ABC  clock tree      -3.31     -0.005    -1.34                 31,802 um2  clock_tree.rst
-16   commit f5d1159, area ABC  global route    -30.6e                     0                          global_route.rst
-17   commit f5d1159, area ABC  global route    -44.7e                     0                          global_route.rst
-18   commit f5d1159, area ABC  global route    -53.41    -72.3     +10.0  0              31,828 um2  global_route.rst
-18   commit f5d1159, area ABC  detailed route  (f)                                                   macro_pin_access.rst
-19   commit f5d1159, area ABC  global place    -136.8    -29.9            0.0996                     macro_pin_access.rst
-19   commit f5d1159, area ABC  detailed place  +0.14     0                               30,171 um2  macro_pin_access.rst
-20   run 15, macros on tracks  global route    -50.45              +10.0  0                          macro_pin_access.rst
-20   run 15, macros on tracks  detailed route  (g)                                                   macro_pin_access.rst
-21   run 19's clock tree       clock tree      -30.62    -0.095    +7.03                 31,798 um2  detailed_route.rst
-21   run 19's clock tree       global route    -51.10    -70.2     +9.58  0              31,818 um2  detailed_route.rst
-21   run 19's clock tree       detailed route  (h)                                                   detailed_route.rst
-22   run 21's global route     detailed route  -27.2     -2.43     -11.3            0    31,818 um2  detailed_route.rst
-22   run 21's global route     timing ECO      (i)                                                   detailed_route.rst
-===  ========================  ==============  ========  ========  =====  ========  ===  ==========  ======================
+===  ========================  ==============  ==========  ========  =====  ========  ===  ==========  ======================
+Run  Netlist                   Stage           WNS (ps)    TNS (ns)  Hold   Overflow  DRC  Cell area   Record
+===  ========================  ==============  ==========  ========  =====  ========  ===  ==========  ======================
+1    first RTL, default ABC    synthesis                                                   21,132 um2  first_synthesis.rst
+2    first RTL, default ABC    global place    -1,733      -14,085          0.0986         26,863 um2  scan_enable_fanout.rst
+3    first RTL, default ABC    global place    -434        -927             0.0992         26,814 um2  scan_enable_fanout.rst
+4    commit f363173, default   synthesis       -417 (a)    -484                            22,260 um2  abc_script.rst
+5    commit f363173, area ABC  synthesis       +58 (a)     0                               23,591 um2  abc_script.rst
+6    commit f363173, area ABC  detailed place  -84 (b)     -742 (b)  -10.8  0.0997         25,756 um2  first_placement.rst
+7    commit f363173, area ABC  detailed place  -14.2       -0.50     -12.0  0.0995         25,570 um2  first_placement.rst
+8    commit f363173, area ABC  detailed place  -14.2       -0.50            0.0995         25,703 um2  first_placement.rst
+9    commit f363173, area ABC  detailed place  -14.2       -0.50     -12.0  0.0995         25,710 um2  first_placement.rst
+10   commit f363173, area ABC  detailed place  -0.2        -0.0004   -12.0  0.0995         25,713 um2  first_placement.rst
+11   commit f363173, area ABC  detailed place  +0.7        0         -13.9  0.0986         25,912 um2  first_placement.rst
+12   commit f5d1159, area ABC  synthesis                                                   27,334 um2  clock_tree.rst
+12   commit f5d1159, area ABC  global place    -65.8       -22.8            0.0995         25,582 um2  clock_tree.rst
+12   commit f5d1159, area ABC  detailed place  +0.51       0                0.0995         30,117 um2  clock_tree.rst
+12   commit f5d1159, area ABC  clock tree      -7.88       -0.018    -68.2                             clock_tree.rst
+13   commit f5d1159, area ABC  clock tree                            -245                              clock_tree.rst
+14   commit f5d1159, area ABC  clock tree                            met                               clock_tree.rst
+15   commit f5d1159, area ABC  clock tree      -3.31       -0.005    -1.34                 31,802 um2  clock_tree.rst
+16   commit f5d1159, area ABC  global route    -30.6e                       0                          global_route.rst
+17   commit f5d1159, area ABC  global route    -44.7e                       0                          global_route.rst
+18   commit f5d1159, area ABC  global route    -53.41      -72.3     +10.0  0              31,828 um2  global_route.rst
+18   commit f5d1159, area ABC  detailed route  (f)                                                     macro_pin_access.rst
+19   commit f5d1159, area ABC  global place    -136.8      -29.9            0.0996                     macro_pin_access.rst
+19   commit f5d1159, area ABC  detailed place  +0.14       0                               30,171 um2  macro_pin_access.rst
+20   run 15, macros on tracks  global route    -50.45                +10.0  0                          macro_pin_access.rst
+20   run 15, macros on tracks  detailed route  (g)                                                     macro_pin_access.rst
+21   run 19's clock tree       clock tree      -30.62      -0.095    +7.03                 31,798 um2  detailed_route.rst
+21   run 19's clock tree       global route    -51.10      -70.2     +9.58  0              31,818 um2  detailed_route.rst
+21   run 19's clock tree       detailed route  (h)                                                     detailed_route.rst
+22   run 21's global route     detailed route  -27.2       -2.43     -11.3            0    31,818 um2  detailed_route.rst
+22   run 21's global route     timing ECO      (i)                                                     detailed_route.rst
+23   run 22's detailed route   timing ECO      +5.02 (j)   0         +5.02                 31,842 um2  detailed_route.rst
+23   run 22's detailed route   detailed route  -14.3 (k)   -0.27     -3.6             0    31,842 um2  detailed_route.rst
+===  ========================  ==============  ==========  ========  =====  ========  ===  ==========  ======================
 
 Figures marked (a) were timed on the netlist with no placement, so wires
 carry no load.

@@ -156,7 +156,8 @@ metal spacing beside the cells' pins. No antenna violation was found, as
 the kit has no antenna rules. The finish stage then placed the fillers and
 wrote the final database from ``5_2_route.odb`` (``NSU_INPUT``) in 396 s,
 in the build folder ``build/flow_r22``, and ``make gds`` streamed the
-270 MB GDS in 36 s. ``detailed_route.png`` is now that GDS.
+270 MB GDS in 36 s. ``detailed_route.png`` showed that GDS until run 23
+(section 8).
 
 The extraction of the routed database gave a setup slack of -27.25 ps
 (TNS -2.42 ns, 896 endpoints) at the slow corner and a hold slack of
@@ -204,3 +205,142 @@ loads the kit's wire RC first. It keeps the wires of nets whose cells only
 changed threshold flavour, since the flavours share their layout. A router
 stop on a pin without access point (DRT-1231) frees the named cell's nets,
 and the router runs again.
+
+8 Run 23: ECO with clock-tree and grid edits
+=============================================
+
+Run 23 is the committed ECO stage (``make eco``) on run 22's routed
+database. The stage now has two sessions. ``flow/eco.tcl`` reads the
+routed database and its extracted parasitics, sources the scripts that
+``ECO_EDITS`` in the Makefile names, repairs timing, takes the wires off
+the nets whose pins changed or moved, and writes ``5_3_eco_repair.odb``
+with the incremental global route of those nets. ``flow/eco_route.tcl``
+then routes in a session that holds no timing data.
+
+8.1 Edits
+---------
+
+``flow/clock_skew.tcl`` looks for chains of delay buffers in the clock
+tree (runs of buffers, each the only load of the one before) and shortens
+a chain whose registers below reach their clock pins on average more than
+20 ps after the mean arrival, by as many buffers as bring that mean
+nearest to the mean arrival, while none of them comes more than 30 ps
+ahead of it. On run 22's tree, at the slow corner with the derates of the
+constraints (mean arrival 526.9 ps), it found 14 chains of three buffers or
+more and bypassed 8 buffers in 5 of them:
+
+=============================================  ========  =====================  ================
+Chain (buffers)                                Bypassed  Registers below (ps)   Expected after
+=============================================  ========  =====================  ================
+``delaybuf_94`` to ``clkbuf_0_clk_regs`` (14)  2         319, +29.1 to +86.9    -26.6 to +31.2
+``delaybuf_70`` to ``delaybuf_80`` (11)        2         84, +44.3 to +51.0     -10.2 to -3.5
+``delaybuf_62`` to ``delaybuf_68`` (7)         1         168, +25.0 to +30.2    -1.5 to +3.6
+``delaybuf_41`` to ``delaybuf_47`` (7)         1         251, -2.2 to +51.0     -28.2 to +25.0
+``delaybuf_29`` to ``delaybuf_36`` (8)         2         356, +43.1 to +68.3    -10.5 to +14.6
+=============================================  ========  =====================  ================
+
+The first holds the operand and result handshake registers, the last the
+scratchpad capture registers, which sign-off had found up to 79.6 ps after
+the mean arrival at SS in run 22. Three chains whose earliest register
+would have come more than 30 ps ahead were left. The clock pin of
+``u_apply.g_lane[0].u_lane.output_load``, at 67.7 ps of slew at SS on a
+net of the tree's fourth level, moved to the net of the nearest leaf buffer
+that shared that net, 4.9 um away. The registers' clock arrivals then
+spanned -54.1 to +77.6 ps around the mean, without the wires of the edited
+nets.
+
+``flow/macro_grid.tcl`` adds M5 straps of the core's width over each
+register file, 1.08 um apart from the core's straps, joined to every M4
+supply strip below and every M6 strap above by the via arrays that pdngen
+gave the core's straps: 13 straps over ``u_final.u_macro`` and 12 over
+``u_running.u_macro``. Twelve signal nets had M5 wire where the straps lie
+and lost their wires. In an own static analysis (not sign-off's:
+``analyze_power_grid`` from the top straps at the slow corner, 0.63 V, a
+uniform activity of 0.2 and the limits' macro powers), the worst VDD drop
+fell from 26.1 to 18.5 mV and moved from the register file, where it fell
+to 16.3 mV, to the standard cells beside it at (181.5, 182.3); VSS fell
+from 23.9 to 14.0 mV.
+
+8.2 Repair
+----------
+
+The edits left setup at -39.30 ps and hold at -23.16 ps, with the edited
+nets timed without wire parasitics. ``flow/gate_skew.tcl`` now adds clock
+delay to a clock gate only while its registers stay within 25 ps after the
+mean arrival. A first trial without that bound put one or two buffers on
+the clocks of the scratchpad capture gates, whose enables come from
+``spd_valid`` and missed the gating check by up to 39 ps once their clock
+came earlier, and so put the capture registers back to about 50 ps after
+the mean; that trial was stopped after its repair. In run 23 the gates
+took 11 buffers, and the repair then fixed the remaining enable paths
+itself:
+
+=============================  ==============  ==============
+Figure                         Before repair   After repair
+=============================  ==============  ==============
+setup WNS, SS                  -39.30 ps       +5.02 ps
+setup endpoints below 0        893             0
+hold WNS, both corners         -23.16 ps       +5.02 ps
+hold endpoints below 0         208             0
+clock-gate buffers             0               11
+cells resized                  0               734 (594 VT swaps)
+hold buffers added             0               305
+new or resized cells           0               1,037
+nets routed again              0               1,252
+=============================  ==============  ==============
+
+The detailed placer moved no cell by more than 11.7 um. The slacks after
+repair count wire parasitics only on the nets that kept their wires.
+
+8.3 Routing
+-----------
+
+The first router session (on 13 threads, then on 8) started on the
+repaired database with the wires of every untouched net in place and 2,774
+nets to route. Its first iteration grew by about 2 GB of memory every
+30 s: 48 GB resident at a fifth of the die, with the machine swapping
+(``kswapd`` at full load, the router at half a core), so it was stopped
+each time. ``flow/eco_route.tcl`` therefore takes the wires off every
+signal net (197,601) and routes the whole design from its guides: those
+of the first global route, and the incremental global route's for the
+nets that the ECO changed. Every one of the 200,375 nets had a guide. On
+14 threads it ran like run 22's routing:
+
+=========  ==========  ==========
+Iteration  Time        Violations
+=========  ==========  ==========
+0          25 min 20   41,130
+1          38 min 57   4,448
+2          18 min 27   2,580
+3          8 min 31    45
+4          1 min 8     3
+5          0 min 11    2
+6          0 min 3     2
+7          0 min 27    0
+=========  ==========  ==========
+
+The router's part took 1 h 33 min, the stage 6,101 s, with a peak of
+47.8 GB (22 GB of it in swap); the antenna check found nothing. The
+result has 822,060 um of wire and 1,835,298 vias (run 22: 820,964 um and
+1,832,746).
+
+8.4 Finish and own timing
+-------------------------
+
+``make gds`` then placed 738,024 fillers and wrote the final database,
+DEF, netlist and SPEF in 450 s, and streamed the GDS in 43 s.
+``detailed_route.png`` is now this GDS: the denser M5 straps show over the
+register file on the north edge.
+
+An own timing run in OpenSTA on the final netlist and SPEF, one corner a
+session with the constraints of the ``func`` mode, gave a setup slack of
+-14.32 ps (TNS 0.27 ns) at SS and hold slacks of +4.59 ps at SS and
+-3.64 ps at FF. Routing all nets again from the guides thus cost the
+repair's margin of 5 ps and about 19 ps more on the worst path; the ECO's
+own figures had counted no wire on the nets that it changed. The same runs
+put the 554 registers on port paths (found from the ports' fan-in and
+fan-out, ``rst_n`` and the scan ports aside) between -16.4 and +34.0 ps
+of the mean clock arrival at SS (run 22: up to +79.6 ps in sign-off) and
+between -15.0 and +25.7 ps at FF, and the worst register clock-pin slew
+at 61.0 ps at SS, on ``u_ingress.g_queue[0].kept_pending``. These are
+estimates for the pending list; sign-off's figures are in ``signoff.rst``.

@@ -71,3 +71,18 @@ coincide. The figure rests on the typical-only SRAM view and on an assumed
 cell density, so it is an estimate. The sign-off IR check on the routed
 database, with the workload's power, is the measurement, and has not been run
 at this stage.
+
+4 Register files
+================
+
+The estimate above spread the cells' current evenly and left the macros'
+own feed out. Run 22's sign-off IR check, with the limits' macro powers
+(3.0 mW a register file, 5.0 mW an SRAM), read 3.41% on VDD and 3.08% on
+VSS, both worst at the register file ``u_final.u_macro``, and 2.7% at the
+standard cells beside it; the SRAMs read 0.8%. A register file is 8.36 um
+wide, so the core's M5 straps, 5.4 um apart, cross it with one strap of
+each supply, and its 44 M4 supply strips reach M6 through that strap alone.
+The ECO stage's ``flow/macro_grid.tcl`` adds M5 straps over each register
+file 1.08 um apart, with their vias to the M4 strips and to the M6 straps
+(``detailed_route.rst``, section 8). The sign-off figures of the routed
+database with these straps are in ``signoff.rst``.

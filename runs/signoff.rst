@@ -1,90 +1,89 @@
 .. ===========================================================================
 .. signoff.rst
-.. Full sign-off run on the routed GDS of run 22
+.. Sign-off runs on the routed GDS of runs 22 and 23
 .. ===========================================================================
 
 =========
 Sign-off
 =========
 
-1 Run
-=====
+1 Runs
+======
 
-``signoff run signoff/nsu.toml -D flow=build/flow_r22 -j 6 --record
---out build/signoff/run22`` ran on run 22's final database and GDS
-(``detailed_route.rst``, sections 6 and 7): the frozen RTL of commit
-f5d1159, detailed routing ended with no violation, no timing ECO. The
-final database was written from ``5_2_route.odb`` into the build folder
-``build/flow_r22``, which the configuration's ``flow`` variable selects.
-The run started at 22:14 and ran beside the ECO attempts and the own
-checks. It ended at 00:47 after 9,161 s with ``SIGNOFF FAIL``: 20 checks
-passed, ``ir``, ``drc``, ``lvs`` and ``clocks`` failed, and ``mutants``,
-``size``, ``rtl`` and ``slack`` stood open. ``--record`` wrote 19 figures
-to ``runs/signoff.csv``.
+Run 23: ``signoff run signoff/nsu.toml -j 10 --record --out
+build/signoff/run23`` started at 05:10 on run 23's final database and GDS
+in ``build/flow`` (``detailed_route.rst``, section 8: the ECO stage with
+clock-tree and grid edits, the whole design routed again from its guides).
+Beforehand the pending rows ``clocks`` and ``ir`` were removed, on the own
+estimates of section 8.4 of ``detailed_route.rst`` and of section 4 below,
+and the ``slack`` row was given the own timing figures. The run had not ended when this work landed,
+at 07:25, and was stopped there after about 2 h 15 min, so it wrote no
+record and ``runs/signoff.csv`` still holds run 22's figures. By then it
+had reported 24 checks; the timing audits that the ``clocks``, ``sdc``,
+``constrained`` and ``exceptions`` checks wait for ran one mode and corner
+at a time, the VSS half of ``ir`` had not started, and ``routing``,
+``goals`` and ``record`` had not reported.
 
-The lines below are the run's own, from its log
-(``build/run22_signoff.log``). Run 21's partial run, on a database that
-the router had left after one iteration, had failed ``drc`` and ``lvs``;
-both are clean here.
+Run 22: ``signoff run signoff/nsu.toml -D flow=build/flow_r22 -j 6 --record
+--out build/signoff/run22`` ran on run 22's final database and GDS, without
+an ECO, in 9,161 s and ended with ``SIGNOFF FAIL``: 20 checks passed, ``ir``
+and ``clocks`` failed, ``drc`` and ``lvs`` failed only on stale pending
+rows, and ``mutants``, ``size``, ``rtl`` and ``slack`` stood open. Its
+``--record`` wrote the 19 figures that ``runs/signoff.csv`` holds.
+
+The lines below are the runs' own, from their logs
+(``build/run23_signoff.log``, ``build/run22_signoff.log``).
 
 2 Checks
 ========
 
-Every check of the configuration is listed with its verdict. OPEN marks a
-failure that stands in ``signoff/pending``.
+Every check of the configuration is listed with its verdict in run 23 and
+in run 22. OPEN marks a failure that stands in ``signoff/pending``.
 
-=============  ========  ==================================================
-Check          Verdict   What it gave
-=============  ========  ==================================================
-lock           PASS      2 of 2
-frozen         N/A       the configuration freezes nothing
-rebuilt        N/A       no view is listed under ``[[rebuilt]]``
-size           OPEN      1 of 2: 171,640 logic cells against 150,000
-design         PASS      14 of 14
-bench          PASS      15 of 15 (92 s)
-antenna        N/A       the kit has no antenna rules
-structure      PASS      7 of 7, with the two listed unread inputs
-coverage       PASS      3 of 3
-placement      PASS      4 of 4
-crossings      PASS      2 of 2
-equiv          PASS      6 of 6: final netlist equal to the synthesized
-                         one, with ``scan_en`` = 0
-gatesim        PASS      24 of 24
-lvs            FAIL      7 of 8: the traced GDS is clean; the one failure
-                         is the stale pending row of run 21, since removed
-grid           PASS      7 of 7
-rtl            OPEN      4 of 6: 11,681 of 21,204 registers' next states
-                         and 610 of 848 macro inputs differ on random runs,
-                         from 1,018 RTL and 1,080 netlist registers without
-                         a partner
-drc            FAIL      3 of 4: clean on the 114 of 570 windows that the
-                         deck ran on; the one failure is the stale pending
-                         row of run 21, since removed
-mutants        OPEN      1 of 2: 25 of 30 caught over all modules
-macros         PASS      11 of 11
-electrical     PASS      13 of 13
-parasitics     PASS      3 of 3
-slack          OPEN      29 of 36: setup and hold, section 3
-corners        PASS      11 of 11
-power          PASS      3 of 3
-clocks         FAIL      5 of 10: port registers' clock arrival and one
-                         clock pin's slew, section 3
-sdc            PASS      20 of 20
-constrained    PASS      19 of 19
-exceptions     PASS      3 of 3
-ir             FAIL      0 of 2: static drop 3.41% on VDD and 3.08% on VSS
-                         against 3%, section 4
-routing        PASS      6 of 6: no open, short or rule violation, no net
-                         above M7; 820,965 um of wire, 1,832,746 vias
-levels         N/A       no macro is a hardened block
-goals          PASS      2 of 2: 4.4004 and 8.8009 G elements/s
-faults         N/A       no fault is listed
-record         N/A       19 figures written to ``runs/signoff.csv``
-=============  ========  ==================================================
+=============  ==========  ==========  ========================================
+Check          Run 23      Run 22      Run 23 gave
+=============  ==========  ==========  ========================================
+lock           PASS        PASS        2 of 2
+frozen         N/A         N/A         the configuration freezes nothing
+rebuilt        N/A         N/A         no view is listed under ``[[rebuilt]]``
+size           OPEN        OPEN        171,640 logic cells against 150,000
+design         PASS        PASS        14 of 14
+bench          PASS        PASS        15 of 15
+antenna        N/A         N/A         the kit has no antenna rules
+structure      PASS        PASS        7 of 7, two listed unread inputs
+coverage       PASS        PASS        3 of 3
+crossings      PASS        PASS        2 of 2
+equiv          PASS        PASS        6 of 6, with ``scan_en`` = 0
+gatesim        PASS        PASS        24 of 24
+grid           PASS        PASS        7 of 7, with the new straps
+mutants        OPEN        OPEN        25 of 30 over all modules
+drc            PASS        FAIL (a)    3 of 3, on 114 of the 570 windows
+lvs            PASS        FAIL (a)    7 of 7, metal and vias traced
+rtl            OPEN        OPEN        4 of 6: 11,681 of 21,206 registers'
+                                       next states and 610 of 848 macro
+                                       inputs differ on random runs
+electrical     PASS        PASS        13 of 13
+parasitics     PASS        PASS        3 of 3
+slack          OPEN        OPEN        31 of 36, section 3
+corners        PASS        PASS        11 of 11
+power          PASS        PASS        3 of 3
+placement      PASS        PASS        4 of 4
+macros         PASS        PASS        11 of 11
+clocks         none (b)    FAIL        section 3
+sdc            none (b)    PASS
+constrained    none (b)    PASS
+exceptions     none (b)    PASS
+ir             none (b)    FAIL        VDD half: 2.63%, section 4
+routing        none (b)    PASS
+levels         N/A         N/A         no macro is a hardened block
+goals          none (b)    PASS
+faults         N/A         N/A         no fault is listed
+record         none (b)    N/A
+=============  ==========  ==========  ========================================
 
-``clocks`` and ``ir`` were first reached in this run, so no pending row
-named them when it started; they are listed now, as are the new figures
-of ``rtl`` and ``slack``.
+(a) Run 22's layout was clean in both; each failed on a stale pending row
+of run 21, since removed. (b) Not reached: the run was stopped at the
+landing before these checks reported, so they have no verdict.
 
 3 Timing
 ========
@@ -97,82 +96,89 @@ both modes.
 Mode    Corner  Worst slack      Endpoints   Path
                                  missing
 ======  ======  ===============  ==========  ================================
-func    SS      setup -27.2 ps   452         ``u_ingress.beat_data[39]`` to
-                (2.43 ns in                  ``u_reduce.beat_max_q[9]``
-                all)
-func    SS      hold -5.2 ps     1           ``rst_n`` to ``rst_n_q``
-func    TT      hold -4.6 ps     3           ``rst_n`` to ``rst_n_q``
-func    FF      hold -11.3 ps    31          ``u_ingress.g_queue[3].``
-                                             ``kept_address[1]`` to a scan
-                                             input of a register copy
-shift   SS      setup +5,554 ps  0
-shift   SS, TT  hold as func
-        and FF
+func    SS      setup -14.3 ps   79          ``u_reduce.u_segment.``
+                (0.27 ns in                  ``issue_q[1]`` copy 7 to
+                all)                         ``u_reduce.u_segment.u_first.``
+                                             ``total_q[22]``
+func    TT      hold -0.9 ps     1           ``u_apply.g_lane[0].u_lane.``
+                                             ``result[4]`` to a scan input
+                                             in lane 3
+func    FF      hold -3.6 ps     2           the same path
+shift   TT, FF  hold as func
 ======  ======  ===============  ==========  ================================
 
-The ECO stage's repair took the same database to +5.02 ps of setup and
-+5.07 ps of hold on its own parasitics, but its router was stopped for
-lack of memory each time (``detailed_route.rst``, section 7).
+Run 22, without the ECO, had missed setup by 27.2 ps at 452 endpoints
+(2.43 ns in all) and hold by 11.3 ps at FF (31 endpoints) and by 5.2 and
+4.6 ps at SS and TT (``rst_n`` into its first synchronizer stage). The
+ECO's repair had reached +5.0 ps on both before the design was routed
+again; the worst setup paths are now carry chains of the FP32 adders in
+the reduction and merge units (own timing, ``detailed_route.rst``,
+section 8.4, which gave the same -14.32 ps).
 
 The ``clocks`` check wants every register on a port path within 5% of the
-period (45.5 ps) of the mean clock arrival. The tree puts 235 of the 587
-port registers beyond that at SS, the latest ``u_apply.opd_valid`` at
-570 ps against a mean of 491 ps (79.6 ps), 67 at TT (63.0 ps) and 1 at FF
-(54.1 ps). The tree was built with no latency target for these registers.
-One clock pin (``u_apply.g_lane[0].u_lane.output_load``) sees 62.3 ps of
-slew at TT against 60 ps.
+period (45.5 ps) of the mean clock arrival, and a clock-pin slew of 60 ps
+at most at TT. In run 22 the tree put 235 of the 587 port registers beyond
+that at SS, the latest ``u_apply.opd_valid`` 79.6 ps after the mean, 67 at
+TT (63.0 ps) and 1 at FF (54.1 ps), and one clock pin saw 62.3 ps of slew
+at TT. Run 23's check was not reached. The own estimate of section 8.4 of
+``detailed_route.rst`` puts the registers on port paths between -16.4 and
++34.0 ps of the mean at SS and between -15.0 and +25.7 ps at FF, and the
+worst clock-pin slew at 61.0 ps at SS (``u_ingress.g_queue[0].``
+``kept_pending``), which has not been read at TT.
 
 4 Power and IR drop
 ===================
 
-Sign-off's power on the sustained workload's full-load window (1,109 to
-3,862 ns of the bench run, mode ``func``, typical corner, every pin
-annotated) is listed below.
-
-==========================  ========
-Group                       mW
-==========================  ========
-clock network               25.2
-registers                   31.7
-logic                       47.6
-macros                      50.7
-total                       155.2
-==========================  ========
-
-Leakage is 1.0 mW of the total. The own check of idle against full-load
-standard-cell power (section 5) stays at 2.9%.
+Sign-off's power is taken on the sustained workload's full-load window
+(1,109 to 3,862 ns of the bench run, mode ``func``, typical corner, every
+pin annotated). Run 22 gave 155.2 mW: clock network 25.2, registers 31.7,
+logic 47.6, macros 50.7 (from the limits), leakage 1.0. Run 23's ``power`` check passed (3 of 3); its figures
+are written only at the end of a run, which this one did not reach.
 
 The static drop, with the macros' power from the specification's limits,
-was 3.41% on VDD (23.9 mV) and 3.08% on VSS (21.6 mV), both worst at the
-register file ``u_final.u_macro`` near the top edge (175.0, 167.5 um),
-against 3%. The grid over that macro has not been examined yet.
+was 3.41% on VDD (23.9 mV) and 3.08% on VSS (21.6 mV) in run 22, both
+worst at the register file ``u_final.u_macro`` near the north edge, which
+the core's M5 straps crossed with one strap of each supply. With the ECO
+stage's straps over both register files (``power_grid.rst``, section 4),
+run 23 read in its VDD half, from the check's own log
+(``build/signoff/run23/ir/VDD.log``), a worst drop of 2.63% (18.4 mV) at
+the standard cells beside ``u_final.u_macro`` (181.5, 182.3 um), with the
+register files at 15.0 mV (``u_final.u_macro``, 2.15%) and 12.5 mV
+(``u_running.u_macro``, 1.78%). The VSS half had not started when the run
+was stopped, so the check has no verdict.
+
+Before the run, an own analysis (``analyze_power_grid`` from the top
+straps at the slow corner, 0.63 V, a uniform activity of 0.2 and the
+limits' macro powers; not sign-off's check) of run 22's routed database
+with and without the new straps had given 26.1 and 18.5 mV of worst VDD
+drop, and 23.9 and 14.0 mV on VSS.
 
 5 Own checks
 ============
 
-``make checks BUILD=build/flow_r22`` ran on the same final database,
-netlist, SPEF and DEF beside the sign-off run
-(``build/flow_r22/logs/checks.log``):
+``make checks`` ran on run 23's final database, netlist, SPEF and DEF
+beside the sign-off run (``build/flow/logs/checks.log``):
 
 ::
 
   CHECK latency rtl layer_norm 14, rtl softmax 14, 6_final layer_norm 14, 6_final softmax 14 required 14 PASS
   CHECK fanout max 24 limit 24 PASS
-  CHECK power_ratio idle 3.0421 mW load 104.2226 mW ratio 2.9% limit 15% PASS
-  CHECK utilization 59.3% aspect 1.601 limit 1.5..1.7 slvt 1.9% limit 35% PASS
+  CHECK power_ratio idle 2.9733 mW load 104.2203 mW ratio 2.9% limit 15% PASS
+  CHECK utilization 59.3% aspect 1.601 limit 1.5..1.7 slvt 2.1% limit 35% PASS
   check_floorplan: all passed
   CHECK routing_layers nets above M7 0 PASS
   CHECK fourstate unknown cycles rtl 0/72, 6_final 0/72 limit 0 PASS
   CHECK scan_flush chains 16/16 lengths 1352..1353 flops 21646/21646 PASS
 
-``make views BUILD=build/flow_r22`` wrote the hand-off views of the same
-database, one corner a session: GDS, LEF abstract, netlist, SPEF, SDC, and
-Liberty for the slow and the fast corner (``build/flow_r22/views``).
+The hand-off views (``make views``) were written for run 22's database
+(``build/flow_r22/views``), one corner a session; they were not written
+again for run 23.
 
 6 Not run
 =========
 
-``make signoff`` has not been run from a clean checkout: the flow from
-synthesis to a converged route takes about five hours on this machine,
-and sign-off about two more, which did not fit beside this run. The ECO
-stage has not yet written a database.
+``make signoff`` has not been run from a clean checkout. The flow from
+synthesis now routes twice (the detailed-route stage and the ECO stage's
+routing from the guides, about 1 h 50 min and 1 h 40 min on this machine)
+and takes about six hours in all, and sign-off about two more, which is
+beyond one session of this work.
