@@ -19,10 +19,9 @@ estimates of section 8.4 of ``detailed_route.rst`` and of section 4 below,
 and the ``slack`` row was given the own timing figures. The run had not ended when this work landed,
 at 07:25, and was stopped there after about 2 h 15 min, so it wrote no
 record and ``runs/signoff.csv`` still holds run 22's figures. By then it
-had reported 24 checks; the timing audits that the ``clocks``, ``sdc``,
-``constrained`` and ``exceptions`` checks wait for ran one mode and corner
-at a time, the VSS half of ``ir`` had not started, and ``routing``,
-``goals`` and ``record`` had not reported.
+had reported 28 checks; the VSS half of ``ir`` had started at 07:11, after
+the timing audits, which ran one mode and corner at a time, and
+``routing``, ``goals`` and ``record`` had not reported.
 
 Run 22: ``signoff run signoff/nsu.toml -D flow=build/flow_r22 -j 6 --record
 --out build/signoff/run22`` ran on run 22's final database and GDS, without
@@ -69,10 +68,10 @@ corners        PASS        PASS        11 of 11
 power          PASS        PASS        3 of 3
 placement      PASS        PASS        4 of 4
 macros         PASS        PASS        11 of 11
-clocks         none (b)    FAIL        section 3
-sdc            none (b)    PASS
-constrained    none (b)    PASS
-exceptions     none (b)    PASS
+clocks         PASS        FAIL        10 of 10, section 3
+sdc            PASS        PASS        20 of 20
+constrained    PASS        PASS        19 of 19
+exceptions     PASS        PASS        3 of 3
 ir             none (b)    FAIL        VDD half: 2.63%, section 4
 routing        none (b)    PASS
 levels         N/A         N/A         no macro is a hardened block
@@ -120,11 +119,12 @@ period (45.5 ps) of the mean clock arrival, and a clock-pin slew of 60 ps
 at most at TT. In run 22 the tree put 235 of the 587 port registers beyond
 that at SS, the latest ``u_apply.opd_valid`` 79.6 ps after the mean, 67 at
 TT (63.0 ps) and 1 at FF (54.1 ps), and one clock pin saw 62.3 ps of slew
-at TT. Run 23's check was not reached. The own estimate of section 8.4 of
-``detailed_route.rst`` puts the registers on port paths between -16.4 and
-+34.0 ps of the mean at SS and between -15.0 and +25.7 ps at FF, and the
-worst clock-pin slew at 61.0 ps at SS (``u_ingress.g_queue[0].``
-``kept_pending``), which has not been read at TT.
+at TT. In run 23 the check passed all 10 items: in both modes, every port
+register within 45.5 ps of the mean arrival at SS, TT and FF, and no clock
+pin above 60 ps of slew at TT. The run ended before its figures were
+written; the own estimate of section 8.4 of ``detailed_route.rst`` had put
+the registers on port paths between -16.4 and +34.0 ps of the mean at SS
+and between -15.0 and +25.7 ps at FF.
 
 4 Power and IR drop
 ===================
