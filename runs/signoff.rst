@@ -10,18 +10,19 @@ Sign-off
 1 Runs
 ======
 
-Run 23: ``signoff run signoff/nsu.toml -j 10 --record --out
-build/signoff/run23`` started at 05:10 on run 23's final database and GDS
-in ``build/flow`` (``detailed_route.rst``, section 8: the ECO stage with
-clock-tree and grid edits, the whole design routed again from its guides).
-Beforehand the pending rows ``clocks`` and ``ir`` were removed, on the own
-estimates of section 8.4 of ``detailed_route.rst`` and of section 4 below,
-and the ``slack`` row was given the own timing figures. The run had not ended when this work landed,
-at 07:25, and was stopped there after about 2 h 15 min, so it wrote no
-record and ``runs/signoff.csv`` still holds run 22's figures. By then it
-had reported 28 checks; the VSS half of ``ir`` had started at 07:11, after
-the timing audits, which ran one mode and corner at a time, and
-``routing``, ``goals`` and ``record`` had not reported.
+Run 23: ``signoff run signoff/nsu.toml -D flow=build/flow_r23 -j 10
+--record --out build/signoff/run23full`` ran on copies of run 23's final
+database and GDS (``detailed_route.rst``, section 8: the ECO stage with
+clock-tree and grid edits, the whole design routed again from its guides)
+in 9,101 s and ended with ``SIGNOFF OPEN``: 24 checks passed, and
+``mutants``, ``size``, ``rtl`` and ``slack`` stood open on their pending
+rows. Its ``--record`` wrote the 19 figures that ``runs/signoff.csv`` now
+holds. Beforehand the pending rows ``clocks`` and ``ir`` had been removed,
+on the own estimates of section 8.4 of ``detailed_route.rst`` and of
+section 4 below, and the ``slack`` row had been given the own timing
+figures. An earlier run on the same layout (``--out build/signoff/run23``)
+was stopped at a landing after 28 checks; its verdicts agree with this
+run's.
 
 Run 22: ``signoff run signoff/nsu.toml -D flow=build/flow_r22 -j 6 --record
 --out build/signoff/run22`` ran on run 22's final database and GDS, without
@@ -31,7 +32,7 @@ rows, and ``mutants``, ``size``, ``rtl`` and ``slack`` stood open. Its
 ``--record`` wrote the 19 figures that ``runs/signoff.csv`` holds.
 
 The lines below are the runs' own, from their logs
-(``build/run23_signoff.log``, ``build/run22_signoff.log``).
+(``build/run23full_signoff.log``, ``build/run22_signoff.log``).
 
 2 Checks
 ========
@@ -72,17 +73,17 @@ clocks         PASS        FAIL        10 of 10, section 3
 sdc            PASS        PASS        20 of 20
 constrained    PASS        PASS        19 of 19
 exceptions     PASS        PASS        3 of 3
-ir             none (b)    FAIL        VDD half: 2.63%, section 4
-routing        none (b)    PASS
+ir             PASS        FAIL        VDD 2.63%, VSS 1.81%, section 4
+routing        PASS        PASS        6 of 6, no open, short or rule
+                                       violation
 levels         N/A         N/A         no macro is a hardened block
-goals          none (b)    PASS
+goals          PASS        PASS        2 of 2
 faults         N/A         N/A         no fault is listed
-record         none (b)    N/A
+record         N/A         N/A         figures written, not compared
 =============  ==========  ==========  ========================================
 
 (a) Run 22's layout was clean in both; each failed on a stale pending row
-of run 21, since removed. (b) Not reached: the run was stopped at the
-landing before these checks reported, so they have no verdict.
+of run 21, since removed.
 
 3 Timing
 ========
@@ -121,10 +122,10 @@ that at SS, the latest ``u_apply.opd_valid`` 79.6 ps after the mean, 67 at
 TT (63.0 ps) and 1 at FF (54.1 ps), and one clock pin saw 62.3 ps of slew
 at TT. In run 23 the check passed all 10 items: in both modes, every port
 register within 45.5 ps of the mean arrival at SS, TT and FF, and no clock
-pin above 60 ps of slew at TT. The run ended before its figures were
-written; the own estimate of section 8.4 of ``detailed_route.rst`` had put
-the registers on port paths between -16.4 and +34.0 ps of the mean at SS
-and between -15.0 and +25.7 ps at FF.
+pin above 60 ps of slew at TT. Its figures give a port skew of 34.6 ps
+and a clock latency of 489 ps; the own estimate of section 8.4 of
+``detailed_route.rst`` had put the registers on port paths between -16.4
+and +34.0 ps of the mean at SS and between -15.0 and +25.7 ps at FF.
 
 4 Power and IR drop
 ===================
@@ -132,20 +133,19 @@ and between -15.0 and +25.7 ps at FF.
 Sign-off's power is taken on the sustained workload's full-load window
 (1,109 to 3,862 ns of the bench run, mode ``func``, typical corner, every
 pin annotated). Run 22 gave 155.2 mW: clock network 25.2, registers 31.7,
-logic 47.6, macros 50.7 (from the limits), leakage 1.0. Run 23's ``power`` check passed (3 of 3); its figures
-are written only at the end of a run, which this one did not reach.
+logic 47.6, macros 50.7 (from the limits), leakage 1.0. Run 23 gave
+155.2 mW with the same split to within 0.1 mW.
 
 The static drop, with the macros' power from the specification's limits,
 was 3.41% on VDD (23.9 mV) and 3.08% on VSS (21.6 mV) in run 22, both
 worst at the register file ``u_final.u_macro`` near the north edge, which
 the core's M5 straps crossed with one strap of each supply. With the ECO
 stage's straps over both register files (``power_grid.rst``, section 4),
-run 23 read in its VDD half, from the check's own log
-(``build/signoff/run23/ir/VDD.log``), a worst drop of 2.63% (18.4 mV) at
-the standard cells beside ``u_final.u_macro`` (181.5, 182.3 um), with the
-register files at 15.0 mV (``u_final.u_macro``, 2.15%) and 12.5 mV
-(``u_running.u_macro``, 1.78%). The VSS half had not started when the run
-was stopped, so the check has no verdict.
+run 23 passed: 2.63% (18.4 mV) on VDD, worst at the clock buffer
+``macro_clock_buffer_4`` beside ``u_final.u_macro`` (181.5, 182.3 um), and
+1.81% (12.7 mV) on VSS, worst at ``u_final.u_macro`` (175.0, 167.1 um).
+In the VDD half's log the register files read 15.0 mV
+(``u_final.u_macro``, 2.15%) and 12.5 mV (``u_running.u_macro``, 1.78%).
 
 Before the run, an own analysis (``analyze_power_grid`` from the top
 straps at the slow corner, 0.63 V, a uniform activity of 0.2 and the
