@@ -21,7 +21,7 @@ export TMPDIR := /tmp
 .PHONY: help
 help:
 	@echo "synth floorplan pdn scan replicate gplace place   flow stages, in order"
-	@echo "cts groute route eco final gds                     clock tree, routing, timing ECO, final database and GDS"
+	@echo "cts groute route eco eco2 final gds                clock tree, routing, two timing ECO rounds, final database and GDS"
 	@echo "views                                             hand-off views"
 	@echo "checks signoff                                    own checks of the routed database, full sign-off"
 	@echo "report image check                                timing, picture, floorplan and scan check"
@@ -145,14 +145,16 @@ GLOBAL_ROUTE := $(BUILD)/5_1_global_route.odb
 ROUTE        := $(BUILD)/5_2_route.odb
 ECO_REPAIR   := $(BUILD)/5_3_eco_repair.odb
 ECO          := $(BUILD)/5_3_eco.odb
+ECO2         := $(BUILD)/5_4_eco.odb
 FINAL        := $(BUILD)/6_final.odb
 GDS          := $(BUILD)/6_final.gds
 
-.PHONY: cts groute route eco final gds
+.PHONY: cts groute route eco eco2 final gds
 cts: $(CTS_REPAIR)
 groute: $(GLOBAL_ROUTE)
 route: $(ROUTE)
 eco: $(ECO)
+eco2: $(ECO2)
 final: $(FINAL)
 gds: $(GDS)
 
@@ -180,8 +182,21 @@ $(ECO_REPAIR): $(ROUTE) flow/eco.tcl flow/gate_skew.tcl $(ECO_EDITS) $(STAGE_COM
 $(ECO): $(ECO_REPAIR) flow/eco_route.tcl $(STAGE_COMMON)
 	$(call stage,flow/eco_route.tcl,$@)
 
-$(FINAL): $(ECO) flow/finish.tcl $(STAGE_COMMON)
-	$(call stage,flow/finish.tcl,$@)
+# A second round on the first round's routed database: threshold-flavour
+# swaps only, which keep every pin and wire, so nothing is routed again.
+# Routing every net again cost the first round's repair its 5 ps margin and
+# 19 ps more on the worst path (run 23). The repair writes its swaps, and a
+# session without the router applies them.
+ECO2_SETUP_MARGIN := 20
+ECO2_SWAPS        := $(BUILD)/5_4_eco_swaps.txt
+
+$(ECO2): $(ECO) flow/eco_vt.tcl flow/eco_swap.tcl $(STAGE_COMMON)
+	$(call stage,flow/eco_vt.tcl,$(ECO2_SWAPS:.txt=.odb),NSU_INPUT=$(ECO) NSU_SWAPS=$(ECO2_SWAPS) \
+	  NSU_SETUP_MARGIN=$(ECO2_SETUP_MARGIN))
+	$(call stage,flow/eco_swap.tcl,$@,NSU_INPUT=$(ECO) NSU_SWAPS=$(ECO2_SWAPS) NSU_OUTPUT=$@)
+
+$(FINAL): $(ECO2) flow/finish.tcl $(STAGE_COMMON)
+	$(call stage,flow/finish.tcl,$@,NSU_INPUT=$(ECO2))
 
 # The layout merged with the cells' GDS. The macros are abstracts without
 # layout, so their cells stay empty.
