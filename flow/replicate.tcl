@@ -207,11 +207,17 @@ proc split_sinks {sinks groups placed} {
     [split_sinks [lrange $sinks $cut end] [expr {$groups - $first}] $placed]]
 }
 
+# Name of copy number index of a register. The number goes ahead of the cell
+# type that synthesis appended, so that the copy is named after the same RTL
+# register as its root.
+proc copy_name {name index} {
+  regexp {^(.*?)(\$_[A-Z0-9_]+_)?$} $name -> register type
+  return "${register}_copy$index$type"
+}
+
 # Copy of a register on the same input nets, with a new output net
-proc add_copy {root index} {
+proc add_copy {root name net} {
   set block [ord::get_db_block]
-  set name  "[$root getName]_copy$index"
-  set net   "[[[output_pin $root] getNet] getName]_copy$index"
   if {[$block findInst $name] ne "NULL" || [$block findNet $net] ne "NULL"} {
     error "replicate: $name or $net exists already"
   }
@@ -276,8 +282,23 @@ while {[llength $pending] > 0} {
     lassign [family_tree $members] sinks cells nets
     while {[counted $sinks] > $limit * [llength $members]} {
       set needed [expr {([counted $sinks] + $limit - 1) / $limit}]
+
+      # The root becomes copy 0, and its output net is renamed alike. With
+      # its own name, or an RTL wire's name on its output, the root would
+      # take the RTL register by name, and the rtl check pairs further copies
+      # only with an RTL register that no netlist register is named after.
+      if {[llength $members] == 1} {
+        set output [[output_pin $root] getNet]
+        dict set output_names $root_name [$output getName]
+        $root rename [copy_name $root_name 0]
+        dict set root_of [$root getName] $root_name
+        if {[llength [$output getBTerms]] == 0} {
+          $output rename "[$output getName]_copy0"
+        }
+      }
       for {set index [llength $members]} {$index < $needed} {incr index} {
-        set copy [add_copy $root $index]
+        set copy [add_copy $root [copy_name $root_name $index] \
+          "[dict get $output_names $root_name]_copy$index"]
         lappend members $copy
         dict set root_of [$copy getName] $root_name
         incr copies_added

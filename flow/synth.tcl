@@ -7,21 +7,63 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# Kept register copies
-# The apply unit copies its broadcast registers to bound their fanout. Yosys
-# keeps a marked wire but still merges equal registers behind it, so the mark
-# is moved onto the registers that drive marked wires.
-yosys proc
-select -set kept a:keep w:* %i %ci1:+\[Q\] t:\$*dff* %i
-puts "Kept registers: [llength [tee -q -s result.string select -list @kept]]"
-setattr -set keep 1 @kept
-select -clear
+# Register arrays as flops
+# Mapped ahead of the memory passes, which would widen the words, fold
+# registers into read ports and leave the flops without names. Case tables stay
+# logic for the same reason.
+yosys proc -norom
+flatten
+memory_collect
+memory_map
+opt_clean
+
+# Registers kept apart
+# Every register is marked keep, so that equal registers are never merged
+# (the apply unit's fanout copies, and registers that the RTL loads twice) and
+# each flop keeps the name of its RTL register. Registers that load a
+# constant on every edge are still removed, and unread ones after synthesis.
+setattr -set keep 1 t:\$*dff*
+puts "Kept registers: [llength [tee -q -s result.string select -list t:\$*dff*]]"
+
+# Registers that load a constant under an enable
+# Yosys takes the unknown power-up value of such a bit for the constant and
+# removes the flop, whereas the RTL holds the power-up value until the first
+# load (the hidden bit of the divider's divisor). The bits are found on a
+# scratch copy, and each gets an init value of the other polarity, which
+# keeps its flop until the flops are mapped.
+design -save registers
+yosys opt_dff -keepdc
+design -save enables
+set removed [tee -q -s result.string opt_dff]
+design -load enables
+set held_inits {}
+foreach {line value position cell} [regexp -all -inline \
+    {Setting constant ([01])-bit at position (\d+) on (\S+) \(\$\w*e\)} $removed] {
+  set cell_dump [tee -q -s result.string dump $::env(DESIGN_NAME)/$cell]
+  if {![regexp {connect \\Q \\(\S+)(?: \[(\d+)(?::(\d+))?\])?\n} $cell_dump -> wire high low]} {
+    puts "Warning: constant load of $cell is not held, its output is no plain wire"
+    continue
+  }
+  set offset [expr {$low ne "" ? $low : ($high ne "" ? $high : 0)}]
+  regexp {wire width (\d+)} [tee -q -s result.string dump $::env(DESIGN_NAME)/$wire] -> width
+  if {![dict exists $held_inits $wire]} {
+    dict set held_inits $wire [string repeat x $width]
+  }
+  set index [expr {$width - 1 - $offset - $position}]
+  dict set held_inits $wire [string replace [dict get $held_inits $wire] $index $index [expr {1 - $value}]]
+}
+design -load registers
+dict for {wire init} $held_inits {
+  setattr -set init [string length $init]'b$init $::env(DESIGN_NAME)/$wire
+  puts "Constant load held: $wire $init"
+}
 
 # The six macros stay, so the floorplan never runs without one
 setattr -set keep 1 t:fakeram_256x128 t:fakeregfile_128x64
 
 # Generic synthesis, flat
-set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
+# State machines keep their encoding, so their registers stay those of the RTL.
+set synth_args [concat [env_var_or_empty SYNTH_ARGS] -nofsm \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -top $::env(DESIGN_NAME) -run :fine {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
@@ -32,8 +74,20 @@ delete t:\$print
 yosys rename -wire
 opt -purge
 
+# Unread registers
+# A kept flop stays even when its reader was removed (the low column bits
+# of the ingress), so the marks are dropped here and the unread flops go.
+# No pass below merges flops.
+setattr -unset keep t:\$_*DFF*
+opt_clean
+
 # Latches
 techmap -map $::env(LATCH_MAP_FILE)
+
+# The flops held above lose their init values, which no ASAP7 flop has
+dict for {wire init} $held_inits {
+  setattr -unset init $::env(DESIGN_NAME)/$wire
+}
 
 # Stage clock gates
 # Only flops without a reset or with the reset inside their enable are gated.
