@@ -40,6 +40,8 @@ delay chains and of the grid over the register files, timing repair, and
 the whole design routed again from its guides; (j) the repair's own
 figures, with no wire on the nets that it changed, and (k) the own OpenSTA
 timing of the final netlist and SPEF, one corner a session (hold at FF).
+Run 24 is the second ECO round on run 23's routed database: setup repair
+by threshold-flavour swaps alone, with every wire kept.
 
 ===  ========================  ==============  ==========  ========  =====  ========  ===  ==========  ======================
 Run  Netlist                   Stage           WNS (ps)    TNS (ns)  Hold   Overflow  DRC  Cell area   Record
@@ -77,6 +79,7 @@ Run  Netlist                   Stage           WNS (ps)    TNS (ns)  Hold   Over
 22   run 21's global route     timing ECO      (i)                                                     detailed_route.rst
 23   run 22's detailed route   timing ECO      +5.02 (j)   0         +5.02                 31,842 um2  detailed_route.rst
 23   run 22's detailed route   detailed route  -14.3 (k)   -0.27     -3.6             0    31,842 um2  detailed_route.rst
+24   run 23's detailed route   flavour swaps   +11.0 (k)   0         -3.6             0    31,842 um2  detailed_route.rst
 ===  ========================  ==============  ==========  ========  =====  ========  ===  ==========  ======================
 
 Figures marked (a) were timed on the netlist with no placement, so wires

@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. detailed_route.rst
-.. Runs 21 and 22: the committed flow from the clock tree to a routed GDS
+.. Runs 21 to 24: the committed flow from the clock tree to a routed GDS
 .. ===========================================================================
 
 =================
@@ -344,3 +344,87 @@ of the mean clock arrival at SS (run 22: up to +79.6 ps in sign-off) and
 between -15.0 and +25.7 ps at FF, and the worst register clock-pin slew
 at 61.0 ps at SS, on ``u_ingress.g_queue[0].kept_pending``. These are
 estimates for the pending list; sign-off's figures are in ``signoff.rst``.
+
+9 Run 24: flavour swaps on the routed database
+===============================================
+
+Run 24 is the second ECO round (``make eco2``) on run 23's routed
+database. Its setup repair may only swap threshold flavours, whose layouts
+are the same, so every pin and wire stays where it was and nothing is
+routed again.
+
+9.1 Why the wires stay
+----------------------
+
+Run 23's own figures had fallen from +5.0 ps after the repair to -14.3 ps
+once every net was routed again from the guides. Between run 22's routing
+and run 23's, the extracted capacitance of the nets above the median moved
+by -12.3% to +12.5% (10th to 90th percentile, about 100,000 nets), which
+on paths of some 35 cells explains a loss of that size on the worst of a
+few thousand endpoints near the margin. Three trials of this session went
+the other way first and were stopped:
+
+==================================================  ==========================================
+Trial                                               Result
+==================================================  ==========================================
+repair with every move on run 23's routed database  stopped at its first move, RSZ-0074 (no
+                                                    tree from the stored global route of
+                                                    ``_019858__copy7``)
+repair by sizing, flavour and pin swaps, margins    setup +11.29 ps, hold +9.17 ps, with 4,663
+20 and 10 ps                                        cells resized (4,512 flavour swaps), 266
+                                                    pin swaps and 2 hold buffers; 10,503 nets
+                                                    without wires afterwards
+routing that keeps every untouched wire             stopped at 22 GB, 4 min into iteration 0,
+(5 threads)                                         where the memory grew as fast as in run
+                                                    23's routing from guides
+routing that keeps the 29,415 nets on paths         stopped at half of iteration 0 with
+within 35 ps of setup or 15 ps of hold, and the     336,122 violations (run 23: 7,261 at 30%),
+clock nets (10 threads)                             33 GB resident and 12.6 GB in swap
+==================================================  ==========================================
+
+With the global router's incremental mode started, as the ECO stage
+starts it, a cell that changes loses the wires of its nets, flavour swaps
+included: that is where the 10,503 nets came from, against 1,332 that the
+repair touched.
+
+9.2 Swaps
+---------
+
+``flow/eco_vt.tcl`` extracts the routed wires, reads them at both corners
+and runs the setup repair with the single move ``vt_swap`` and a margin of
+20 ps. It then checks that every cell kept its footprint, place and
+orientation and that no cell was added or removed, and writes the list of
+swaps. A swap still marks the cell's nets for the global router, which
+stopped the first session with a segmentation fault in ``addDirtyNet``
+until its incremental mode was started, and then took the wires off 9,995
+nets (the finish stage stopped on them). ``flow/eco_swap.tcl`` therefore
+applies the list to the routed database in a session of its own, without
+timing or routing data, and checks that every net is still routed. For run
+24 the list was taken by comparing the masters of that first session's
+database with run 23's, before the stage was split; the split stage writes
+the same list.
+
+=============================  ==============  ==============
+Figure                         Run 23          Run 24
+=============================  ==============  ==============
+setup WNS, SS                  -14.32 ps       +11.48 ps
+setup TNS, SS                  -0.27 ns        0
+endpoints below 20 ps, SS      1,862           697
+hold WNS, FF                   -3.64 ps        -3.64 ps
+flavour swaps (LVT to SLVT)                    4,710
+=============================  ==============  ==============
+
+The figures are the stage's own, on the extracted wires. The repair ended
+short of its margin (RSZ-0062) on the carry chains of the reduction unit.
+The hold misses of run 23 stay: a lane result register drives a scan input
+of lane 3 with no cell between, and a write-data register reaches
+``u_final.u_macro`` through a buffer and an inverter, both of the slower
+flavour already.
+
+9.3 Finish and own timing
+-------------------------
+
+``make gds`` placed the same 738,024 fillers and wrote the final views and
+the GDS. The own OpenSTA run on the final netlist and SPEF, one corner a
+session in ``func``, gave setup +11.02 ps (TNS 0) and hold +4.59 ps at SS,
+and hold -3.64 ps at FF. Sign-off's figures are in ``signoff.rst``.
