@@ -21,7 +21,7 @@ export TMPDIR := /tmp
 .PHONY: help
 help:
 	@echo "synth floorplan pdn scan replicate gplace place   flow stages, in order"
-	@echo "cts groute route eco eco2 final gds                clock tree, routing, two timing ECO rounds, final database and GDS"
+	@echo "cts groute route eco eco2 eco3 final gds           clock tree, routing, three timing ECO rounds, final database and GDS"
 	@echo "views                                             hand-off views"
 	@echo "checks signoff                                    own checks of the routed database, full sign-off"
 	@echo "report image check                                timing, picture, floorplan and scan check"
@@ -146,15 +146,17 @@ ROUTE        := $(BUILD)/5_2_route.odb
 ECO_REPAIR   := $(BUILD)/5_3_eco_repair.odb
 ECO          := $(BUILD)/5_3_eco.odb
 ECO2         := $(BUILD)/5_4_eco.odb
+ECO3         := $(BUILD)/5_5_eco.odb
 FINAL        := $(BUILD)/6_final.odb
 GDS          := $(BUILD)/6_final.gds
 
-.PHONY: cts groute route eco eco2 final gds
+.PHONY: cts groute route eco eco2 eco3 final gds
 cts: $(CTS_REPAIR)
 groute: $(GLOBAL_ROUTE)
 route: $(ROUTE)
 eco: $(ECO)
 eco2: $(ECO2)
+eco3: $(ECO3)
 final: $(FINAL)
 gds: $(GDS)
 
@@ -195,8 +197,17 @@ $(ECO2): $(ECO) flow/eco_vt.tcl flow/eco_swap.tcl $(STAGE_COMMON)
 	  NSU_SETUP_MARGIN=$(ECO2_SETUP_MARGIN))
 	$(call stage,flow/eco_swap.tcl,$@,NSU_INPUT=$(ECO) NSU_SWAPS=$(ECO2_SWAPS) NSU_OUTPUT=$@)
 
-$(FINAL): $(ECO2) flow/finish.tcl $(STAGE_COMMON)
-	$(call stage,flow/finish.tcl,$@,NSU_INPUT=$(ECO2))
+# A third round for the last hold misses: clock cells that only the
+# capture side of a missing path passes through are swapped to the faster
+# flavour, while setup stays 5 ps clear
+ECO3_SWAPS := $(BUILD)/5_5_eco_swaps.txt
+
+$(ECO3): $(ECO2) flow/eco_hold.tcl flow/eco_swap.tcl $(STAGE_COMMON)
+	$(call stage,flow/eco_hold.tcl,$(ECO3_SWAPS:.txt=.odb),NSU_INPUT=$(ECO2) NSU_SWAPS=$(ECO3_SWAPS))
+	$(call stage,flow/eco_swap.tcl,$@,NSU_INPUT=$(ECO2) NSU_SWAPS=$(ECO3_SWAPS) NSU_OUTPUT=$@)
+
+$(FINAL): $(ECO3) flow/finish.tcl $(STAGE_COMMON)
+	$(call stage,flow/finish.tcl,$@,NSU_INPUT=$(ECO3))
 
 # The layout merged with the cells' GDS. The macros are abstracts without
 # layout, so their cells stay empty.

@@ -26,7 +26,11 @@ proc footprint {name} {
 set file [open $eco_swaps]
 set swapped 0
 foreach line [split [string trim [read $file]] "\n"] {
-  lassign [split $line] name cell
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign [regexp -all -inline {\S+} $line] name cell
   set inst   [$block findInst $name]
   set master [$db findMaster $cell]
   if {$inst eq "NULL" || $master eq "NULL"} {
