@@ -428,3 +428,37 @@ flavour already.
 the GDS. The own OpenSTA run on the final netlist and SPEF, one corner a
 session in ``func``, gave setup +11.02 ps (TNS 0) and hold +4.59 ps at SS,
 and hold -3.64 ps at FF. Sign-off's figures are in ``signoff.rst``.
+
+10 Third ECO round: hold by clock-cell flavour
+==============================================
+
+The hold misses that run 24 left sit on paths without a cell to spare: a
+flop output wired straight into a scan input, and a write-data path whose
+two cells are of the slow flavour already. A hold buffer there would need
+new wires. ``flow/eco_hold.tcl`` instead makes the capturing clock
+earlier: for each endpoint below 1 ps of hold, it walks the clock nets
+from the capturing register and from the launching one up to the clock
+port, and swaps the cells that only the capture side passes through to
+the faster flavour, from the register upwards and one at a time, while
+setup stays 5 ps clear. Like the second round, it writes a list that
+``flow/eco_swap.tcl`` applies in a session without timing or routing
+data, so every wire stays.
+
+A trial of the script on a copy of run 24's database
+(``build/flow_r25``) swapped four clock buffers:
+
+===========================================================  ============
+Cell                                                         To
+===========================================================  ============
+``clkbuf_leaf_148_u_apply.g_gate[1].u_gate.gated_clk_regs``  BUFx12, SLVT
+``clkbuf_4_5__f_...``, a fourth-level buffer                 BUFx24, SLVT
+``clkbuf_3_2_0_...``, a third-level buffer                   BUFx12, SLVT
+``macro_clock_buffer_4``                                     BUFx4, SLVT
+===========================================================  ============
+
+Its own figures on run 24's extracted wires: setup +11.48 ps at SS,
+unchanged, and hold from -3.64 to +1.20 ps at FF (the lane-3 scan input
++1.20 ps, ``u_final.u_macro`` +4.12 ps), with no endpoint left below the
+margin. The trial's list was not finished into a database before that
+session ended, and its build folder was not kept; the third round's
+first database comes from the rebuild.

@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. signoff.rst
-.. Sign-off runs on the routed GDS of runs 22 and 23
+.. Sign-off runs on the routed GDS of runs 22 to 24
 .. ===========================================================================
 
 =========
@@ -23,6 +23,18 @@ section 4 below, and the ``slack`` row had been given the own timing
 figures. An earlier run on the same layout (``--out build/signoff/run23``)
 was stopped at a landing after 28 checks; its verdicts agree with this
 run's.
+
+Run 24: ``signoff run signoff/nsu.toml -j 10 --record --out
+build/signoff/run24`` started on run 24's final database and GDS (run 23's
+routed database with 4,710 threshold-flavour swaps, ``detailed_route.rst``,
+section 9) and was stopped by the end of its session before its verdict, so
+it recorded nothing and its report was not kept. The verdicts read from
+its log before then: ``lock`` to ``drc``, ``placement``, ``parasitics``
+and ``corners`` passed, ``mutants`` and ``rtl`` stood open on their rows,
+and ``slack`` passed 32 of its 36 items. Setup passed at SS in both modes;
+the four misses were hold in ``func`` and ``shift``, -0.9 ps at TT and
+-3.6 ps at FF, the worst at the lane-3 scan input of section 9.2
+of ``detailed_route.rst``. The other checks had not ended.
 
 Run 22: ``signoff run signoff/nsu.toml -D flow=build/flow_r22 -j 6 --record
 --out build/signoff/run22`` ran on run 22's final database and GDS, without
