@@ -140,3 +140,12 @@ The mutant check joined the CI step of sign-off afterwards. Run alone on
 it took 1,358 s and caught 21 of 30 mutants over all modules, against a bar
 of 26, so it stands open in ``signoff/pending``. CI therefore takes about an
 hour.
+
+At commit 4d80d82 (the synthesis that keeps the RTL register names, and the
+third ECO round), ``.ci/run`` ran from a fresh clone with an empty HOME and
+only PATH set, with ``make ci`` on 4 cores in place of 6. It passed in
+3,729 s: sign-off's CI checks in 1,110 s (``mutants`` open at 25 of 30 on
+its pending row, the others passing), synthesis 723 s, floorplan 36 s,
+power grid 226 s, scan 30 s, register copies 56 s, global placement
+1,142 s, the early sign-off 388 s (``placement``, ``exceptions``,
+``constrained`` and ``sdc`` passing) and the floorplan check 18 s.
