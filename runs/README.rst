@@ -149,3 +149,17 @@ its pending row, the others passing), synthesis 723 s, floorplan 36 s,
 power grid 226 s, scan 30 s, register copies 56 s, global placement
 1,142 s, the early sign-off 388 s (``placement``, ``exceptions``,
 ``constrained`` and ``sdc`` passing) and the floorplan check 18 s.
+
+The ten mutants that survive the draw of sign-off 1.6d (five over all
+modules, five in control logic) were read against the specification and
+the RTL, and none could be caught by an input that the specification
+allows; the arguments stand in the ``mutants`` row of ``signoff/pending``.
+For the flush mutant of the ingress unit, a scratch harness outside the
+repository loaded one SRAM with back-to-back gamma beats against full-rate
+reads and reset the block at eight offsets: the queues drained within 6
+reset cycles and no beat was lost. No bench run covers that case, a reset
+while the gamma and beta skid buffer and write queues are full, so the
+specification's rule that beats accepted before reset are still written is
+untested by the bench. A confirming ``signoff run --only
+lock,design,bench,coverage,mutants -j 4`` on commit 93cf8fe took 1,282 s
+and gave the same survivors.
