@@ -169,8 +169,14 @@ $(CTS_REPAIR): $(CTS) flow/cts_repair.tcl $(STAGE_COMMON)
 $(GLOBAL_ROUTE): $(CTS_REPAIR) flow/global_route.tcl $(STAGE_COMMON)
 	$(call stage,flow/global_route.tcl,$@)
 
+# The ECO stage takes the wires off every signal net and routes the design
+# again from its guides, so this routing only gives the ECO's extraction its
+# wires. The first iteration lays every net on its layers; the later ones
+# clear spacing violations (73 min of run 22's 1 h 44 min).
+ROUTE_END_ITER := 0
+
 $(ROUTE): $(GLOBAL_ROUTE) flow/detail_route.tcl $(STAGE_COMMON)
-	$(call stage,flow/detail_route.tcl,$@)
+	$(call stage,flow/detail_route.tcl,$@,NSU_ROUTE_END_ITER=$(ROUTE_END_ITER))
 
 # Edits of the clock tree (clock_skew.tcl) and of the grid over the register
 # files (macro_grid.tcl), timing repair on extracted parasitics, then the

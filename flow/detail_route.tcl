@@ -25,13 +25,13 @@ set route_arguments [list \
   -verbose 1]
 
 # NSU_ROUTE_END_ITER stops the router after the iteration of that number
-# (counted from 0), with its violations left in the database, for a trial
-# that must end in time. The antenna repair, which routes again, is then
-# left out too.
+# (counted from 0), with its violations left in the database. The flow sets
+# it, since the ECO stage routes every net again. The antenna repair, which
+# routes again, is then left out too.
 set end_iteration ""
 if {[info exists ::env(NSU_ROUTE_END_ITER)] && $::env(NSU_ROUTE_END_ITER) ne ""} {
   set end_iteration $::env(NSU_ROUTE_END_ITER)
-  puts "detailed route: WARNING stops after iteration $end_iteration, violations stay"
+  puts "detailed route: stops after iteration $end_iteration, its violations stay"
   lappend route_arguments -droute_end_iter $end_iteration
 }
 
