@@ -41,7 +41,8 @@ the whole design routed again from its guides; (j) the repair's own
 figures, with no wire on the nets that it changed, and (k) the own OpenSTA
 timing of the final netlist and SPEF, one corner a session (hold at FF).
 Run 24 is the second ECO round on run 23's routed database: setup repair
-by threshold-flavour swaps alone, with every wire kept.
+by threshold-flavour swaps alone, with every wire kept. Run 25 is ``make
+signoff`` from a clean checkout (section 4).
 
 ===  ========================  ==============  ==========  ========  =====  ========  ===  ==========  ======================
 Run  Netlist                   Stage           WNS (ps)    TNS (ns)  Hold   Overflow  DRC  Cell area   Record
@@ -80,6 +81,11 @@ Run  Netlist                   Stage           WNS (ps)    TNS (ns)  Hold   Over
 23   run 22's detailed route   timing ECO      +5.02 (j)   0         +5.02                 31,842 um2  detailed_route.rst
 23   run 22's detailed route   detailed route  -14.3 (k)   -0.27     -3.6             0    31,842 um2  detailed_route.rst
 24   run 23's detailed route   flavour swaps   +11.0 (k)   0         -3.6             0    31,842 um2  detailed_route.rst
+25   commit 4d80d82, area ABC  synthesis                                                   27,672 um2  README.rst
+25   commit 4d80d82, area ABC  global place    -106.7      -31.3            0.0987         26,042 um2  README.rst
+25   commit 4d80d82, area ABC  detailed place  -0.95       -0.001                          30,565 um2  README.rst
+25   commit 4d80d82, area ABC  clock tree      -0.76       -0.001    +7.84                 32,367 um2  README.rst
+25   commit 4d80d82, area ABC  global route    -69.28      -75.7     +9.66  0              32,395 um2  README.rst
 ===  ========================  ==============  ==========  ========  =====  ========  ===  ==========  ======================
 
 Figures marked (a) were timed on the netlist with no placement, so wires
@@ -163,3 +169,44 @@ specification's rule that beats accepted before reset are still written is
 untested by the bench. A confirming ``signoff run --only
 lock,design,bench,coverage,mutants -j 4`` on commit 93cf8fe took 1,282 s
 and gave the same survivors.
+
+4 Rebuild from a clean checkout
+===============================
+
+Run 25 is ``make signoff`` from a fresh clone of commit 4d80d82, in a build
+folder of its own, the first build from the synthesis that keeps the RTL
+register names and with the third ECO round. The stages up to global
+route ran with 10 threads (``make groute NUM_CORES=10``). The clone then
+took commit de6d53e, whose first detailed route stops after iteration 0,
+and went on from detailed routing with 14 threads (``make gds
+NUM_CORES=14``). The stage logs gave the times and figures below (setup at
+SS in ``func``; hold over both corners with ``scan_en`` free).
+
+=========================  ========  ===============  =========  ===================================
+Stage                      Time (s)  Setup WNS / TNS  Hold       Notes
+=========================  ========  ===============  =========  ===================================
+synthesis                  597                                   27,672 um2, 174,430 logic cells
+floorplan                  41
+power grid                 215
+scan                       24
+register copies            49                                    251 registers, 607 copies
+global placement           972       -106.7 ps /
+                                     -31.3 ns
+detailed placement         1,042     -0.95 ps                    30,565 um2, 57%
+clock tree                 295
+clock-tree repair          4,890     -0.76 ps /       +7.84 ps   9,312 hold buffers; 32,367 um2, 60%
+                                     -0.001 ns
+global route               3,154     -69.28 ps /      +9.66 ps   estimated parasitics; no overflow;
+                                     -75.7 ns                    381 hold buffers
+detailed route, draft      4,227                                 44,338 violations left; 870,656 um
+                                                                 of wire; 47.8 GB peak
+ECO, extracted draft       running   -57.53 ps        -17.47 ps  before the edits and repair
+=========================  ========  ===============  =========  ===================================
+
+Against run 21 (same stages on the frozen RTL with the earlier synthesis),
+the clock-tree repair ended 30 ps better in 2.4 times the time, and
+the global route's estimate 18 ps worse. Iteration 0 took 54 min on 14
+threads against 31 min in run 22, with the router at the machine's memory
+for its last third. On the draft wires the ECO stage's extraction read
+-57.5 ps of setup and -17.5 ps of hold, against -27.3 and -11.3 ps on run
+22's converged routing.
