@@ -28,8 +28,13 @@ set chain_early 30.0
 # The clock pin of one register sat on a net of the tree's fourth level at
 # 62.3 ps of slew at TT against the limit of 60 (run 22, sign-off). A
 # register clock pin above sink_slew ps at the slow corner moves to the
-# output net of the nearest leaf buffer on the same net.
-set sink_slew 60.0
+# output net of the nearest leaf buffer on the same net. Where the net has
+# no other buffer (run 25: a register 81 um from its leaf buffer), the pin
+# moves to the nearest leaf buffer behind the same clock gate, or on the
+# ungated tree, whose registers see their clock within leaf_window ps of
+# the pin's own arrival.
+set sink_slew   60.0
+set leaf_window 30.0
 
 proc ck_is_buffer {inst} {
   string match {BUF*} [[$inst getMaster] getName]
@@ -107,6 +112,65 @@ proc ck_distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
   expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+# The clock gate above a tree cell, or the clock port's net on the ungated
+# tree
+proc ck_domain {inst} {
+  while {1} {
+    set input [ck_input $inst]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [[$input getNet] getName]
+    }
+    if {[ck_is_gate $driver]} {
+      return [$driver getName]
+    }
+    set inst $driver
+  }
+}
+
+# Leaf buffers: tree buffers with a register clock pin on their output net
+proc ck_leaf_registers {inst} {
+  set registers {}
+  set out [ck_output $inst]
+  if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+    return $registers
+  }
+  foreach iterm [ck_loads [$out getNet]] {
+    set load [$iterm getInst]
+    if {[ck_is_buffer $load] || [ck_is_gate $load] || [[$load getMaster] isBlock]} continue
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    }
+  }
+  return $registers
+}
+
+proc ck_nearest_leaf {block inst driver arrival} {
+  set domain [ck_domain $driver]
+  set best ""
+  set best_distance 0
+  foreach other [$block getInsts] {
+    if {$other eq $driver || ![ck_is_buffer $other]} continue
+    set registers [ck_leaf_registers $other]
+    if {$registers eq ""} continue
+    set distance [ck_distance $inst $other]
+    if {$best ne "" && $distance >= $best_distance} continue
+    if {[ck_domain $other] ne $domain} continue
+    if {abs([ck_arrival [lindex $registers 0]] - $arrival) > $::leaf_window} continue
+    set best $other
+    set best_distance $distance
+  }
+  return [list $best $best_distance]
 }
 
 # A buffer's loads move to its input net; the buffer and its output net go
@@ -241,7 +305,18 @@ proc clock_skew_edits {block} {
       }
     }
     if {$best eq ""} {
-      error "clock skew: [$inst getName] sees $slew ps of clock slew and no leaf buffer shares its net"
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver ne ""} {
+        lassign [ck_nearest_leaf $block $inst $driver [ck_arrival $iterm]] best best_distance
+      }
+    }
+    if {$best eq ""} {
+      error "clock skew: [$inst getName] sees $slew ps of clock slew and no leaf buffer near it"
     }
     $iterm disconnect
     $iterm connect [[ck_output $best] getNet]
