@@ -200,7 +200,13 @@ global route               3,154     -69.28 ps /      +9.66 ps   estimated paras
                                      -75.7 ns                    381 hold buffers
 detailed route, draft      4,227                                 44,338 violations left; 870,656 um
                                                                  of wire; 47.8 GB peak
-ECO, extracted draft       running   -57.53 ps        -17.47 ps  before the edits and repair
+ECO, extracted draft                 -57.53 ps        -17.47 ps  before the edits
+ECO, after the edits                 -123.22 ps       -34.76 ps  edited nets without wire
+                                                                 parasitics; 36 clock pins moved
+ECO repair                 1,969     -14.02 ps        +5.02 ps   changed nets without wire
+                                                                 parasitics; 1,232 new or resized
+                                                                 cells, 345 hold buffers
+ECO routing                running                               from the guides, all nets
 =========================  ========  ===============  =========  ===================================
 
 Against run 21 (same stages on the frozen RTL with the earlier synthesis),
@@ -210,3 +216,27 @@ threads against 31 min in run 22, with the router at the machine's memory
 for its last third. On the draft wires the ECO stage's extraction read
 -57.5 ps of setup and -17.5 ps of hold, against -27.3 and -11.3 ps on run
 22's converged routing.
+
+The ECO stage then stopped in ``flow/clock_skew.tcl``: its delay chains
+were shortened (7 buffers bypassed in 4 of 14 chains), but the clock pin of
+``u_ingress.g_queue[0].kept_pending`` saw 64.2 ps of slew at SS, 81 um from
+its leaf buffer, with no other buffer on that net to move to. Commit
+172a075 lets such a pin move to the nearest leaf buffer behind the same
+clock gate, or on the ungated tree, whose registers see the clock within
+30 ps of the pin's own arrival, and the stage was started again on the
+same draft route.
+
+On the second start 36 register clock pins at 60.0 to 72.3 ps of slew
+moved: 35 to buffers on their own nets, 15.8 to 80.2 um away (14 of the
+apply lanes' ``mean_element`` registers, 13 of the merge unit's
+``run_write_data`` and 4 of its ``run_write_row``, among others), and
+``kept_pending`` by the new rule to a leaf buffer 13.5 um away. Run 23 had moved one. The arrivals
+then spread from -60.1 to +130.7 ps around a mean of 506.9 ps (edited
+nets without wires). The latest registers lie below a chain of 13 delay
+buffers above the ungated root (323 registers at -8.4 to +127.4 ps), which
+the rule left whole since its earliest registers would have come more
+than 30 ps ahead. The repair ended at -14.02 ps of setup and +5.02 ps of
+hold, against +5.02 and +5.02 ps in run 23. When this record was written
+the ECO's routing from the guides was running, and the flavour-swap
+rounds, the GDS, the hand-off views, sign-off and the own checks had not
+run.
