@@ -298,12 +298,13 @@ checks: $(FINAL) $(GDS)
 # ==============================================================================
 
 # Every result from the committed files to GDS, the hand-off views, the full
-# sign-off run and the own checks. Hours long, so outside CI.
+# sign-off run and the own checks. Hours long, so outside CI. The run's
+# figures go to runs/signoff.csv.
 .PHONY: signoff
 signoff: $(GDS)
 	$(MAKE) --no-print-directory views
 	status=0; SECONDS=0; \
-	signoff run signoff/nsu.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/full \
+	signoff run signoff/nsu.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/full \
 	  2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
 	echo "time: signoff $$SECONDS s"; \
 	$(MAKE) --no-print-directory checks || status=1; \
