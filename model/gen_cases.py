@@ -35,6 +35,11 @@ of its address, and each reset. A read that can see either outcome is an
 error. Waits are added so that a stall of the result stream can delay but
 never reorder these pairs, and the model is replayed in schedule order to
 give each expected operand.
+
+A free read is of a row that has no record anywhere in its case, so it
+returns zeros on either side of a reset and is not ordered against resets.
+Free reads keep pass 2 at full rate up to a reset that waits on the result
+stream, however long that stream stalls.
 """
 
 import argparse
@@ -144,7 +149,7 @@ class Beat:
 
 
 class Read:
-    def __init__(self, row, col, values, gap, exact, measure, waits):
+    def __init__(self, row, col, values, gap, exact, measure, waits, free=False):
         self.row = row
         self.col = col
         self.values = list(values)
@@ -152,6 +157,7 @@ class Read:
         self.exact = exact
         self.measure = measure
         self.waits = list(waits)
+        self.free = free
         self.maybe_zero = False
         self.expected = None
 
@@ -233,14 +239,14 @@ class Case:
         return last
 
     # Read stream
-    def read(self, row, col, values, gap=2, exact=False, measure=False, waits=()):
+    def read(self, row, col, values, gap=2, exact=False, measure=False, waits=(), free=False):
         waits = list(waits)
         if gap > 15:
             if not self.reads:
                 raise ScheduleError("a long gap needs a previous read")
             waits.append((READ, len(self.reads) - 1, gap))
             gap = 2
-        self.reads.append(Read(row & 0x7F, col & 0xFFF, values, gap, exact, measure, waits))
+        self.reads.append(Read(row & 0x7F, col & 0xFFF, values, gap, exact, measure, waits, free))
         return len(self.reads) - 1
 
     # Resets
@@ -444,6 +450,8 @@ def order_waits(case, timing, events):
     # reads against closes and table writes
     for read_index, edge in enumerate(timing.read_accept):
         read = case.reads[read_index]
+        if read.free and events.closes.get(read.row):
+            raise ScheduleError(f"{case.name}: free read {read_index} of row {read.row}, which has a record")
         if edge in starts:
             read.maybe_zero = True
         hazards = [(event, case.bound, True) for event in events.closes.get(read.row, [])]
@@ -489,17 +497,13 @@ def order_waits(case, timing, events):
                 raise ScheduleError(
                     f"{case.name}: result beat {index} at the first edge of reset {number} "
                     "is not a continuing data beat")
-        for address, writes in events.tables.items():
-            for edge, beat in writes:
-                if start - TABLE_BOUND <= edge < start:
-                    raise ScheduleError(
-                        f"{case.name}: gamma/beta beat {beat} is {start - edge} cycles before reset {number}")
         if before:
             add(reset_waits, number - 1, (RESULT, before[-1], 1))
         if after:
             add(result_waits, after[0], (RESET, number, 1))
-        reads_before = [index for index, edge in enumerate(timing.read_accept) if edge < start]
-        reads_after = [index for index, edge in enumerate(timing.read_accept) if edge > start]
+        ordered = [index for index, read in enumerate(case.reads) if not read.free]
+        reads_before = [index for index in ordered if timing.read_accept[index] < start]
+        reads_after = [index for index in ordered if timing.read_accept[index] > start]
         if reads_before:
             add(reset_waits, number - 1, (READ, reads_before[-1], 1))
         if reads_after:
@@ -635,7 +639,7 @@ def mark_first_after_reset(case, timing):
             if edge == end + 1:
                 case.results[index].exact = True
         for index, edge in enumerate(timing.read_accept):
-            if edge == end + 1:
+            if edge == end + 1 and not case.reads[index].free:
                 case.reads[index].exact = True
 
 
@@ -682,7 +686,7 @@ def check_stalls(case, patterns, seed):
                 raise ScheduleError(f"{case.name}: stall pattern {pattern} changes read {index} "
                                     f"(row {read.row} col {read.col}) at {timing.read_accept[index]}")
         for index, edge in enumerate(timing.read_accept):
-            if edge in starts and not case.reads[index].maybe_zero:
+            if edge in starts and not (case.reads[index].maybe_zero or case.reads[index].free):
                 raise ScheduleError(f"{case.name}: stall pattern {pattern} puts read {index} on a reset")
 
 
@@ -1448,6 +1452,89 @@ def case_reset_segment():
     return case
 
 
+def case_reset_gamma_beta():
+    case = Case("reset_gamma_beta", 113, bound=COMPLETION_BOUND)
+    rng = case.rng
+    gamma0, gamma1, beta0, beta1 = (KIND_GAMMA, 0), (KIND_GAMMA, 1), (KIND_BETA, 0), (KIND_BETA, 1)
+
+    # Loads of one SRAM at a beat a cycle against full-rate reads fill its
+    # write queue, and the beats behind them wait in the skid buffer. An
+    # episode holds the reset's offset from the last load, the load groups
+    # (SRAM, beats), a packet or data beat before the last group, and the SRAM
+    # that gets a lone lower half in the first cycle after reset. That half
+    # goes to the word that the SRAM kept before reset, and must be written
+    # with a zero upper half, because reset clears the kept words.
+    episodes = [
+        (1, [(beta1, 2), (gamma0, 10), (beta0, 2)], None, beta1),
+        (1, [(gamma1, 8), (beta1, 4), (gamma1, 2)], None, None),
+        (2, [(beta0, 10), (gamma1, 2)], None, None),
+        (1, [(beta1, 9), (gamma0, 2)], KIND_MODE, None),
+        (3, [(gamma0, 10), (beta0, 1)], KIND_DATA, None),
+        (1, [(gamma0, 2), (gamma1, 10), (beta0, 2)], None, gamma0),
+        (4, [(beta0, 12)], None, None),
+        (6, [(gamma0, 10), (beta1, 2)], None, None),
+    ]
+    addresses = 4 * len(episodes)
+    tables(case, 0, 16 * addresses, **FIRST)
+
+    def table_beat(sram, address, half, waits=()):
+        kind, upper = sram
+        col = 16 * address + 8 * upper + 4 * half
+        values = table_values(rng, 4, 1.0, 0.5) if kind == KIND_GAMMA else table_values(rng, 4, 0.0, 1.0)
+        return case.beat(kind, case.packet_row(), col, pack(values), waits=waits)
+
+    after = []
+    for number, (offset, groups, extra, lone) in enumerate(episodes):
+        base = 4 * number
+
+        # free reads from just before the loads to well after the reset
+        start = case.mode(0, waits=after)
+        free = len(case.reads)
+        for index in range(48):
+            case.read(127, 16 * (248 + index % 8), gaussian_row(rng, 16), free=True,
+                      waits=[(RESULT, start, 0)] if index == 0 else [])
+
+        # loads of the lone-half SRAM at address base, others over the next three
+        waits = [(READ, free + 1, 0)]
+        count = {}
+        last = None
+        for position, (sram, beats) in enumerate(groups):
+            if position == len(groups) - 1 and extra == KIND_MODE:
+                case.mode(1)
+            elif position == len(groups) - 1 and extra == KIND_DATA:
+                case.data(100 + number, 0, gaussian_row(rng, 4))
+            for _ in range(beats):
+                index = count.get(sram, 0)
+                count[sram] = index + 1
+                address = base if sram == lone else base + 1 + (index // 2) % 3
+                last = table_beat(sram, address, index % 2, waits)
+                waits = []
+        reset = case.reset(16, waits=[(RESULT, last, offset)])
+
+        if lone:
+            table_beat(lone, base, 0, [(RESET, reset, 1)])
+        case.length(16, waits=[] if lone else [(RESET, reset, 1)])
+
+        # a new row, read at every address of the episode
+        row = 10 + number
+        values = padded(gaussian_row(rng, 16), 16)
+        close = case.segment(row, 0, values)
+        for address in range(base, base + 4):
+            case.read(row, 16 * address, values[:16] if address == base else gaussian_row(rng, 16),
+                      waits=[(RESULT, close, case.bound)] if address == base else [])
+        after = [(READ, len(case.reads) - 1, 1)]
+
+    # every address once more after the last reset
+    case.length(16, waits=after)
+    row = 30
+    values = padded(gaussian_row(rng, 16), 16)
+    close = case.segment(row, 0, values)
+    for address in range(addresses):
+        case.read(row, 16 * address, gaussian_row(rng, 16),
+                  waits=[(RESULT, close, case.bound)] if address == 0 else [])
+    return case
+
+
 def boundary_distance(total):
     """FP32 ulps from the exact 1/total to the nearest BF16 rounding midpoint"""
     kind, sign, significand, exponent = nm.decode(total, nm.FP32_MANTISSA)
@@ -2040,6 +2127,7 @@ CASES = {
     "reset_traffic": choose_reset_traffic,
     "reset_idle": case_reset_idle,
     "reset_segment": case_reset_segment,
+    "reset_gamma_beta": case_reset_gamma_beta,
     "numerics": case_numerics,
     "workload": case_workload,
     "random": case_random,

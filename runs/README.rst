@@ -163,12 +163,29 @@ allows; the arguments stand in the ``mutants`` row of ``signoff/pending``.
 For the flush mutant of the ingress unit, a scratch harness outside the
 repository loaded one SRAM with back-to-back gamma beats against full-rate
 reads and reset the block at eight offsets: the queues drained within 6
-reset cycles and no beat was lost. No bench run covers that case, a reset
-while the gamma and beta skid buffer and write queues are full, so the
-specification's rule that beats accepted before reset are still written is
-untested by the bench. A confirming ``signoff run --only
+reset cycles and no beat was lost. A confirming ``signoff run --only
 lock,design,bench,coverage,mutants -j 4`` on commit 93cf8fe took 1,282 s
 and gave the same survivors.
+
+No bench run then covered a reset while a gamma or beta write queue and
+the skid buffer are full, so the specification's rule that beats accepted
+before reset are still written was untested by the bench. The case
+``reset_gamma_beta`` now covers it. It loads gamma and beta for 32
+addresses, then in eight episodes drives back-to-back beats against
+full-rate reads and resets the block 1 to 6 cycles after the last beat,
+with up to five words in flight (one write queue full, two beats in the
+skid buffer and one captured). After each reset a layer-norm row reads the
+episode's addresses, and a last row reads all 32. Sign-off allows twelve
+bench runs and all are taken, so the case is played inside the
+``gamma_beta`` run from a power-up reset of its own. On the RTL the bench
+passes with it (``signoff run --only lock,design,bench -j 2``, 15 of 15).
+On scratch copies of the RTL outside the repository the new case failed
+with the write queues cleared at reset, the skid buffer dropped, the kept
+words not cleared, and a drain of 2 cycles. Of the other runs only
+``reset_idle`` caught one of these, the kept words. Its limits: since the four memories
+share their read slots, a gamma and a beta queue are never full together,
+so the episodes take turns; the reset offsets were set against this RTL's
+ingress, so another RTL may come to the reset with its queues less full.
 
 4 Rebuild from a clean checkout
 ===============================
