@@ -42,7 +42,8 @@ figures, with no wire on the nets that it changed, and (k) the own OpenSTA
 timing of the final netlist and SPEF, one corner a session (hold at FF).
 Run 24 is the second ECO round on run 23's routed database: setup repair
 by threshold-flavour swaps alone, with every wire kept. Run 25 is ``make
-signoff`` from a clean checkout (section 4).
+signoff`` from a clean checkout (section 4); (l) marks the flavour-swap
+stage's own timing on the extracted wires, both corners in one session.
 
 ===  ========================  ==============  ==========  ========  =====  ========  ===  ==========  ======================
 Run  Netlist                   Stage           WNS (ps)    TNS (ns)  Hold   Overflow  DRC  Cell area   Record
@@ -86,6 +87,9 @@ Run  Netlist                   Stage           WNS (ps)    TNS (ns)  Hold   Over
 25   commit 4d80d82, area ABC  detailed place  -0.95       -0.001                          30,565 um2  README.rst
 25   commit 4d80d82, area ABC  clock tree      -0.76       -0.001    +7.84                 32,367 um2  README.rst
 25   commit 4d80d82, area ABC  global route    -69.28      -75.7     +9.66  0              32,395 um2  README.rst
+25   commit 4d80d82, area ABC  timing ECO      -14.02 (j)            +5.02                 32,423 um2  README.rst
+25   commit 4d80d82, area ABC  detailed route  -26.24 (l)  -0.34     +0.76            0    32,423 um2  README.rst
+25   commit 4d80d82, area ABC  flavour swaps   -0.47 (l)   -0.0005   +0.76            0    32,423 um2  README.rst
 ===  ========================  ==============  ==========  ========  =====  ========  ===  ==========  ======================
 
 Figures marked (a) were timed on the netlist with no placement, so wires
@@ -223,7 +227,18 @@ ECO, after the edits                 -123.22 ps       -34.76 ps  edited nets wit
 ECO repair                 1,969     -14.02 ps        +5.02 ps   changed nets without wire
                                                                  parasitics; 1,232 new or resized
                                                                  cells, 345 hold buffers
-ECO routing                running                               from the guides, all nets
+ECO routing                12,887                                from the guides, all nets; 0
+                                                                 violations after 8 iterations;
+                                                                 864,944 um of wire; 47.7 GB peak
+ECO, routed and extracted            -26.24 ps /      +0.76 ps   1,909 endpoints below the 20 ps
+                                     -0.34 ns                    margin
+second ECO round           1,403     -0.47 ps /       +0.76 ps   3,867 flavour swaps, wires kept;
+                                     -0.0005 ns                  724 endpoints below 20 ps
+third ECO round            585       -0.47 ps         +0.76 ps   no swap: the one endpoint below
+                                                                 1 ps of hold would have cost
+                                                                 setup
+finish                     616                                   718,184 fillers; 32,423 um2, 60%
+GDS                        58
 =========================  ========  ===============  =========  ===================================
 
 Against run 21 (same stages on the frozen RTL with the earlier synthesis),
@@ -253,7 +268,35 @@ nets without wires). The latest registers lie below a chain of 13 delay
 buffers above the ungated root (323 registers at -8.4 to +127.4 ps), which
 the rule left whole since its earliest registers would have come more
 than 30 ps ahead. The repair ended at -14.02 ps of setup and +5.02 ps of
-hold, against +5.02 and +5.02 ps in run 23. When this record was written
-the ECO's routing from the guides was running, and the flavour-swap
-rounds, the GDS, the hand-off views, sign-off and the own checks had not
-run.
+hold, against +5.02 and +5.02 ps in run 23.
+
+The ECO's routing from the guides died with its session during pin
+access, and started again from the same repaired database with 14 threads
+in the next (``make gds NUM_CORES=14``). The router ran at the machine's
+memory from the middle of iteration 0 on, with up to 22 GB in swap, and
+took 3 h 35 min against 1 h 42 min in run 23:
+
+=========  ==========  ==========
+Iteration  Time        Violations
+=========  ==========  ==========
+0          48 min 30   44,232
+1          65 min 56   6,028
+2          30 min 17   4,125
+3          22 min 39   601
+4          6 min 11    179
+5          3 min 18    37
+6          5 min 33    37
+7          16 min 35   0
+=========  ==========  ==========
+
+On the extracted wires the routed design read -26.24 ps of setup (TNS
+-0.34 ns) and +0.76 ps of hold, against -14.32 ps and -3.64 ps in run 23's
+own timing. The second round swapped 3,867 cells to the faster flavour and
+ended at -0.47 ps on one endpoint (RSZ-0062). Its worst endpoint is the
+enable of a clock gate (``_326068_/ENA``). The third round found one
+endpoint below its 1 ps hold margin, the write data of ``u_final.u_macro``
+at +0.76 ps. The clock cell that it tried there, ``macro_clock_buffer_4``,
+was left, since setup stood at -0.47 ps, under the round's 5 ps floor, so
+it swapped nothing. These
+are the flow's own figures, with both corners in one session;
+sign-off's are in ``signoff.rst``.

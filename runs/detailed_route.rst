@@ -329,8 +329,9 @@ result has 822,060 um of wire and 1,835,298 vias (run 22: 820,964 um and
 
 ``make gds`` then placed 738,024 fillers and wrote the final database,
 DEF, netlist and SPEF in 450 s, and streamed the GDS in 43 s.
-``detailed_route.png`` is now this GDS: the denser M5 straps show over the
-register file on the north edge.
+``detailed_route.png`` showed this GDS until run 25, whose GDS it now
+shows (``README.rst``, section 4); in both the denser M5 straps show over
+the register file on the north edge.
 
 An own timing run in OpenSTA on the final netlist and SPEF, one corner a
 session with the constraints of the ``func`` mode, gave a setup slack of

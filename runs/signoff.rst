@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. signoff.rst
-.. Sign-off runs on the routed GDS of runs 22 to 24
+.. Sign-off runs on the routed GDS of runs 22 to 25
 .. ===========================================================================
 
 =========
@@ -9,6 +9,51 @@ Sign-off
 
 1 Runs
 ======
+
+Run 25: ``make signoff NUM_CORES=10`` in the rebuild's own clone (commit
+56116b8, whose flow files are those of 172a075) ran ``signoff run
+signoff/nsu.toml -j 10 --record --out build/signoff/full`` on the GDS and
+final database of run 25 (``README.rst``, section 4), after the hand-off
+views for the slow and the fast corner. The run had not ended when this
+record was landed; the verdicts below are those in its log by then, and
+it recorded nothing yet. The clone lies outside the project's working
+folder, so ``lock`` found no lock folder beside it and compared nothing
+(N/A), where runs 22 and 23 passed it.
+
+==========  =======  ==========  =============================================
+Check       Verdict  Time (s)    Run 25 gave
+==========  =======  ==========  =============================================
+design      PASS     103         14 of 14
+bench       PASS     134         15 of 15
+size        OPEN     142         174,430 logic cells against 150,000
+coverage    PASS     178         3 of 3
+structure   PASS     229         7 of 7
+equiv       PASS     722         6 of 6
+gatesim     PASS     1,223       24 of 24, on this layout's final netlist
+mutants     OPEN     1,430       25 of 30 over all modules, the same five
+                                 survivors
+rtl         FAIL     2,034       6 of 7: every register and macro input
+                                 matches on the random runs, so the pending
+                                 row ``rtl`` failed as stale and is removed
+==========  =======  ==========  =============================================
+
+The ``rtl`` check compared with ``scan_en`` at 0 and left the 16 scan
+outputs out, as in earlier runs. Its pass is the first on a routed layout,
+and comes from the synthesis that keeps the RTL register names and the
+register copies named after their register (commit c2faffd).
+
+``make checks`` ran beside the sign-off run on the same final database,
+netlist, SPEF and DEF (log kept outside the repository):
+
+::
+
+  CHECK latency rtl layer_norm 14, rtl softmax 14, 6_final layer_norm 14, 6_final softmax 14 required 14 PASS
+  CHECK fanout max 24 limit 24 PASS
+  CHECK power_ratio idle 3.0189 mW load 107.2923 mW ratio 2.8% limit 15% PASS
+  CHECK utilization 60.4% aspect 1.601 limit 1.5..1.7 slvt 4.1% limit 35% PASS
+  check_floorplan: all passed
+  CHECK routing_layers nets above M7 0 PASS
+  CHECK fourstate unknown cycles rtl 0/72, 6_final 0/72 limit 0 PASS
 
 Run 23: ``signoff run signoff/nsu.toml -D flow=build/flow_r23 -j 10
 --record --out build/signoff/run23full`` ran on copies of run 23's final
@@ -189,8 +234,10 @@ again for run 23.
 6 Not run
 =========
 
-``make signoff`` has not been run from a clean checkout. The flow from
-synthesis now routes twice (the detailed-route stage and the ECO stage's
-routing from the guides, about 1 h 50 min and 1 h 40 min on this machine)
-and takes about six hours in all, and sign-off about two more, which is
-beyond one session of this work.
+``make signoff`` from a clean checkout (run 25) took over nine hours
+of the flow's stages before its sign-off run, with the ECO's routing from
+the guides alone at 3 h 35 min, and its sign-off run did not end inside
+the session that started it. The scan flush of ``make checks`` and the
+remaining sign-off checks (among them ``slack``, ``clocks``, ``drc``,
+``lvs`` and ``ir``) had given no verdict on run 25 when this record was
+landed.
