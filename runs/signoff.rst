@@ -42,6 +42,20 @@ outputs out, as in earlier runs. Its pass is the first on a routed layout,
 and comes from the synthesis that keeps the RTL register names and the
 register copies named after their register (commit c2faffd).
 
+Before its verdict, the run's timing report for ``func`` at FF
+(``timing/func/FF`` of the run's folder) had 11 hold misses, all on
+scratchpad inputs into the apply unit's capture registers: ``spd_col[7]``
+to ``u_apply.capture_col[7]`` at -2.5 ps, ``spd_col[8]``, ``[11]``,
+``[5]`` and ``[6]`` at -2.5 to -1.3 ps, and ``spd_valid`` into six
+``u_apply.capture_enable`` registers at -1.7 to -0.8 ps. Setup at FF
+passed with 189 ps. The flow's own timing, with both corners in one
+session, had put the worst hold at +0.76 ps, so the third ECO round saw
+none of these. The input delays count from a register's clock pin (266 ps
+into the tree at FF on the worst path). A likely cause, not yet checked,
+is that this arrival differs when the slow corner is loaded beside the
+fast one, as in the flow's session, while sign-off loads one corner at a
+time. The SS and TT reports had not been written.
+
 ``make checks`` ran beside the sign-off run on the same final database,
 netlist, SPEF and DEF (log kept outside the repository):
 
