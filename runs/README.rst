@@ -299,4 +299,7 @@ at +0.76 ps. The clock cell that it tried there, ``macro_clock_buffer_4``,
 was left, since setup stood at -0.47 ps, under the round's 5 ps floor, so
 it swapped nothing. These
 are the flow's own figures, with both corners in one session;
-sign-off's are in ``signoff.rst``.
+sign-off's are in ``signoff.rst``. There, the timing report at FF showed
+11 hold misses of up to 2.5 ps on scratchpad inputs that these figures
+missed, every own check passed, and the sign-off run had not ended when
+this record was landed.
