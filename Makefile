@@ -203,13 +203,20 @@ $(ECO2): $(ECO) flow/eco_vt.tcl flow/eco_swap.tcl $(STAGE_COMMON)
 	  NSU_SETUP_MARGIN=$(ECO2_SETUP_MARGIN))
 	$(call stage,flow/eco_swap.tcl,$@,NSU_INPUT=$(ECO) NSU_SWAPS=$(ECO2_SWAPS) NSU_OUTPUT=$@)
 
-# A third round for the last hold misses: clock cells that only the
-# capture side of a missing path passes through are swapped to the faster
-# flavour, while setup stays 5 ps clear
-ECO3_SWAPS := $(BUILD)/5_5_eco_swaps.txt
+# A third round for the last hold and setup misses: clock cells that only
+# one side of a missing path passes through, and a clock gate that misses
+# its enable's setup, are swapped to the faster flavour. Hold is timed in
+# sessions with the fast corner alone and setup in one with the slow corner
+# alone, as sign-off times them; a hold swap keeps setup 5 ps clear, and a
+# setup swap keeps hold 2 ps clear.
+ECO3_SWAPS       := $(BUILD)/5_5_eco_swaps.txt
+ECO3_HOLD_MARGIN := 2
+ECO3_SETTINGS     = NSU_INPUT=$(ECO2) NSU_SWAPS=$(ECO3_SWAPS) NSU_HOLD_MARGIN=$(ECO3_HOLD_MARGIN)
 
 $(ECO3): $(ECO2) flow/eco_hold.tcl flow/eco_swap.tcl $(STAGE_COMMON)
-	$(call stage,flow/eco_hold.tcl,$(ECO3_SWAPS:.txt=.odb),NSU_INPUT=$(ECO2) NSU_SWAPS=$(ECO3_SWAPS))
+	$(call stage,flow/eco_hold.tcl,$(BUILD)/5_5_eco_hold.odb,NSU_PHASE=hold $(ECO3_SETTINGS))
+	$(call stage,flow/eco_hold.tcl,$(BUILD)/5_5_eco_setup.odb,NSU_PHASE=setup $(ECO3_SETTINGS))
+	$(call stage,flow/eco_hold.tcl,$(BUILD)/5_5_eco_check.odb,NSU_PHASE=check $(ECO3_SETTINGS))
 	$(call stage,flow/eco_swap.tcl,$@,NSU_INPUT=$(ECO2) NSU_SWAPS=$(ECO3_SWAPS) NSU_OUTPUT=$@)
 
 $(FINAL): $(ECO3) flow/finish.tcl $(STAGE_COMMON)

@@ -1,9 +1,17 @@
 # ==============================================================================
 # eco_hold.tcl
-# Clock-cell flavour swaps for the last hold misses
+# Clock-cell flavour swaps for the last hold and setup misses
 # ==============================================================================
 
-source flow/load.tcl
+# Three sessions of one corner each, as sign-off times them (NSU_PHASE):
+#   hold   fast corner: swaps that mend hold, written as candidates
+#   setup  slow corner: the hold candidates that setup allows, then swaps
+#          that mend setup, written as candidates
+#   check  fast corner: the setup candidates that hold allows; writes the
+#          round's list of swaps
+# Each swap turns a clock cell, or a clock gate that misses setup, into the
+# faster flavour. The kit's flavours share one layout, so eco_swap.tcl
+# applies the list to the routed database without the router.
 
 proc eco_setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -11,14 +19,41 @@ proc eco_setting {name default} {
   }
   return $default
 }
-set eco_input   [eco_setting NSU_INPUT $build/5_4_eco.odb]
-set eco_swaps   [eco_setting NSU_SWAPS $build/5_5_eco_swaps.txt]
-set hold_margin [eco_setting NSU_HOLD_MARGIN 1]
-set setup_floor [eco_setting NSU_SETUP_FLOOR 5]
-puts "eco hold: $eco_input, swaps to $eco_swaps, hold margin $hold_margin ps, setup floor $setup_floor ps"
+set eco_phase [eco_setting NSU_PHASE hold]
+if {$eco_phase ni {hold setup check}} {
+  error "eco hold: NSU_PHASE is $eco_phase, not hold, setup or check"
+}
+set eco_corner [expr {$eco_phase eq "setup" ? "slow" : "fast"}]
+
+# The shared loader defines both corners and reads each one's Liberty: this
+# session keeps only its own corner's
+rename define_corners ::eco_define_corners
+proc define_corners {args} {
+  ::eco_define_corners $::eco_corner
+}
+rename read_liberty ::eco_read_liberty
+proc read_liberty {args} {
+  set corner [lindex $args [expr {[lsearch -exact $args -corner] + 1}]]
+  if {$corner eq $::eco_corner} {
+    ::eco_read_liberty {*}$args
+  }
+}
+source flow/load.tcl
+rename define_corners {}
+rename ::eco_define_corners define_corners
+rename read_liberty {}
+rename ::eco_read_liberty read_liberty
+
+set eco_input    [eco_setting NSU_INPUT $build/5_4_eco.odb]
+set eco_swaps    [eco_setting NSU_SWAPS $build/5_5_eco_swaps.txt]
+set hold_margin  [eco_setting NSU_HOLD_MARGIN 1]
+set setup_floor  [eco_setting NSU_SETUP_FLOOR 5]
+set setup_margin [eco_setting NSU_SETUP_MARGIN 1]
+set stem         [file rootname $eco_swaps]
+puts "eco hold: $eco_phase phase at the $eco_corner corner, $eco_input, swaps to $eco_swaps,\
+  hold margin $hold_margin ps, setup floor $setup_floor ps, setup margin $setup_margin ps"
 
 load_design $eco_input
-load_constraints constraints/func.sdc 1
 
 if {![design_is_routed]} {
   error "eco hold: the routed database has unrouted nets"
@@ -28,27 +63,38 @@ if {![design_is_routed]} {
 # Parasitics of the routed wires
 # ------------------------------------------------------------------------------
 
-load_parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef [file rootname $eco_swaps].spef
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+# Extracted once, in the hold phase; a swap changes no wire
+set spef $stem.spef
+if {$eco_phase eq "hold"} {
+  load_parasitics
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
 }
+read_spef -corner $eco_corner $spef
+
+# The constraints come after the parasitics, as at sign-off: the port
+# budgets count from the register nearest the mean clock arrival, which
+# at_mean_arrival picks while they are read. Read before the parasitics, it
+# picked another register, and the scratchpad inputs' hold misses that
+# sign-off saw at the fast corner did not show here (run 25).
+load_constraints constraints/func.sdc 1
 
 # A swap marks the cell's nets for the global router, which segfaults
 # unless its incremental mode has been started. The wires that it then
-# takes off don't matter here: this session only writes the list, and the
+# takes off don't matter here: this session only writes lists, and the
 # timing keeps the parasitics read above.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
-# Setup and hold with scan_en held low, as sign-off's func mode holds it.
+# Setup or hold with scan_en held low, as sign-off's func mode holds it.
 # The scan inputs keep their hold checks then too.
-report_worst_slack -max
-report_worst_slack -min
+if {$eco_corner eq "slow"} {
+  report_worst_slack -max
+} else {
+  report_worst_slack -min
+}
 
 # ------------------------------------------------------------------------------
 # Clock paths
@@ -107,7 +153,7 @@ proc escaped {name} {
 
 # A macro's bus pin is found by its plain name, a flop's pin on a bus
 # register by the escaped one
-proc endpoint_hold {name} {
+proc endpoint_pin {name} {
   set pin [get_pins -quiet [escaped $name]]
   if {$pin eq ""} {
     set pin [get_pins -quiet $name]
@@ -115,7 +161,13 @@ proc endpoint_hold {name} {
   if {$pin eq ""} {
     error "eco hold: no pin $name"
   }
-  get_property $pin slack_min
+  return $pin
+}
+proc endpoint_hold {name} {
+  get_property [endpoint_pin $name] slack_min
+}
+proc endpoint_setup {name} {
+  get_property [endpoint_pin $name] slack_max
 }
 
 proc find_inst {block name} {
@@ -129,75 +181,278 @@ proc find_inst {block name} {
   return NULL
 }
 
+# The port budgets count from the clock pin of the register that
+# at_mean_arrival chose while the constraints were read: a path from or to
+# a port shares that register's clock cells
+set reference NULL
+foreach key [array names ::clock_arrival::chosen] {
+  set reference [find_inst $block [string range $key [expr {[string first , $key] + 1}] end]]
+}
+if {$reference eq "NULL"} {
+  error "eco hold: no reference register of the port budgets"
+}
+puts "eco hold: port budgets count from [$reference getName]"
+
+proc worst_setup {} {
+  sta::time_sta_ui [sta::worst_slack_cmd max]
+}
+
+# Endpoints below the margin on the side (min or max), with their slack;
+# with starts, the name of a dictionary that gets each one's startpoint
+proc misses {side margin {starts ""}} {
+  if {$starts ne ""} {
+    upvar $starts start
+  }
+  set found [dict create]
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1000 -slack_max $margin] {
+    set end [get_full_name [get_property $path endpoint]]
+    dict set found $end [get_property $path slack]
+    dict set start $end [get_full_name [get_property $path startpoint]]
+  }
+  return $found
+}
+
+# Endpoints that a swap took below the margin, or lower by more than
+# 0.5 ps if they were below it already; the one being mended aside
+proc harmed {side margin before end} {
+  set found {}
+  dict for {other slack} [misses $side $margin] {
+    if {$other ne $end && (![dict exists $before $other] || $slack < [dict get $before $other] - 0.5)} {
+      lappend found [format "%s %.2f ps" $other $slack]
+    }
+  }
+  return $found
+}
+
+# The register or macro at a path's end, or the reference register for a port
+proc path_register {block name reference} {
+  set inst [find_inst $block $name]
+  if {$inst eq "NULL" && [$block findBTerm $name] ne "NULL"} {
+    set inst $reference
+  }
+  return $inst
+}
+
+# The clock cells of one end that the other end's clock doesn't pass
+proc exclusive_cells {own other} {
+  set other_cells [clock_cells $other]
+  set found {}
+  foreach cell [clock_cells $own] {
+    if {$cell ni $other_cells} {
+      lappend found $cell
+    }
+  }
+  return $found
+}
+
+proc read_list {file} {
+  set lines {}
+  if {[file exists $file]} {
+    set channel [open $file]
+    foreach line [split [string trim [read $channel]] "\n"] {
+      if {[string trim $line] ne ""} {
+        lappend lines $line
+      }
+    }
+    close $channel
+  }
+  return $lines
+}
+
+proc write_list {file lines} {
+  set channel [open $file w]
+  foreach line $lines {
+    puts $channel $line
+  }
+  close $channel
+}
+
+proc apply_swap {block db name cell} {
+  set inst [$block findInst $name]
+  set master [$db findMaster $cell]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "eco hold: no cell $name or master $cell"
+  }
+  set before [$inst getMaster]
+  swap_cell $inst $master
+  return $before
+}
+
 # ------------------------------------------------------------------------------
-# Swaps
+# Hold phase, fast corner: swaps that mend hold
 # ------------------------------------------------------------------------------
 
-# For each endpoint below the margin at the fast corner, the clock cells
-# that only its capture side passes through are swapped to the faster
-# flavour, from the capturing register upwards, one at a time while setup
-# stays above the floor. The cells nearest the register clock the fewest
-# other registers, whose setup an earlier clock also moves.
-set swapped {}
-set left {}
-# Path objects go stale once a cell is swapped, so the ends are read first
-set ends {}
-foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max $hold_margin] {
-  lappend ends [list [get_full_name [get_property $path endpoint]] \
-    [get_full_name [get_property $path startpoint]]]
-}
-foreach pair $ends {
-  lassign $pair end start
-  if {[endpoint_hold $end] >= $hold_margin} {
-    continue
-  }
-  set capture [find_inst $block $end]
-  set launch  [find_inst $block $start]
-  if {$capture eq "NULL" || $launch eq "NULL"} {
-    lappend left "$end: no register at one end"
-    continue
-  }
-  set launch_cells [clock_cells $launch]
-  set exclusive {}
-  foreach cell [clock_cells $capture] {
-    if {$cell ni $launch_cells} {
-      lappend exclusive $cell
-    }
-  }
-  foreach cell $exclusive {
+# For each endpoint below the margin, the clock cells that only its capture
+# side passes through are swapped to the faster flavour, from the capturing
+# register upwards, one at a time. The cells nearest the register clock the
+# fewest other registers, whose paths an earlier clock also moves. A swap
+# that harms another endpoint's hold is taken back.
+if {$eco_phase eq "hold"} {
+  set starts [dict create]
+  set before [misses min $hold_margin starts]
+  puts "eco hold: [dict size $before] endpoints below $hold_margin ps of hold"
+  set swapped {}
+  set left {}
+  foreach end [dict keys $before] {
     if {[endpoint_hold $end] >= $hold_margin} {
-      break
-    }
-    set master [faster_master $cell]
-    if {$master eq "NULL"} {
       continue
     }
-    set before [$cell getMaster]
-    swap_cell $cell $master
-    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    if {$setup < $setup_floor} {
-      swap_cell $cell $before
-      puts [format "eco hold: %s left, setup would fall to %.2f ps" [$cell getName] $setup]
-      break
+    set capture [find_inst $block $end]
+    set launch  [path_register $block [dict get $starts $end] $reference]
+    if {$capture eq "NULL" || $launch eq "NULL"} {
+      lappend left [format "%s: %.2f ps, no register at one end" $end [endpoint_hold $end]]
+      continue
     }
-    lappend swapped $cell
-    puts [format "eco hold: %s to %s, %s hold %.2f ps, setup %.2f ps" [$cell getName] \
-      [$master getName] $end [endpoint_hold $end] $setup]
+    foreach cell [exclusive_cells $capture $launch] {
+      if {[endpoint_hold $end] >= $hold_margin} {
+        break
+      }
+      set master [faster_master $cell]
+      if {$master eq "NULL"} {
+        continue
+      }
+      set previous [$cell getMaster]
+      swap_cell $cell $master
+      set harm [harmed min $hold_margin $before $end]
+      if {[llength $harm]} {
+        swap_cell $cell $previous
+        puts "eco hold: [$cell getName] left, it would take [lindex $harm 0] and [expr {[llength $harm] - 1}] more"
+        break
+      }
+      lappend swapped "[$cell getName] [$master getName] $end"
+      puts [format "eco hold: %s to %s, %s hold %.2f ps" [$cell getName] [$master getName] \
+        $end [endpoint_hold $end]]
+    }
+    if {[endpoint_hold $end] < $hold_margin} {
+      lappend left [format "%s: %.2f ps" $end [endpoint_hold $end]]
+    }
   }
-  if {[endpoint_hold $end] < $hold_margin} {
-    lappend left [format "%s: %.2f ps" $end [endpoint_hold $end]]
+  report_worst_slack -min
+  puts "eco hold: [llength $swapped] hold candidates, [llength $left] endpoints left"
+  foreach line $left {
+    puts "eco hold: left $line"
   }
+  write_list $stem.hold.txt $swapped
+  exit
 }
 
-report_worst_slack -max
+# ------------------------------------------------------------------------------
+# Setup phase, slow corner
+# ------------------------------------------------------------------------------
+
+if {$eco_phase eq "setup"} {
+  # In the hold phase's order, each hold swap stays if setup stays above
+  # the floor or no worse than before. Once one swap of an endpoint is
+  # taken back, its later ones are dropped too.
+  set setup_start [worst_setup]
+  set kept {}
+  set dropped {}
+  foreach line [read_list $stem.hold.txt] {
+    lassign $line name cell end
+    if {$end in $dropped} {
+      continue
+    }
+    set previous [apply_swap $block $db $name $cell]
+    set setup [worst_setup]
+    if {$setup < $setup_floor && $setup < $setup_start - 0.01} {
+      swap_cell [$block findInst $name] $previous
+      lappend dropped $end
+      puts [format "eco hold: %s left, setup would fall to %.2f ps; %s keeps its hold miss" \
+        $name $setup $end]
+      continue
+    }
+    lappend kept "$name $cell"
+    puts [format "eco hold: %s to %s, setup %.2f ps" $name $cell $setup]
+  }
+  puts "eco hold: [llength $kept] hold swaps kept, [llength [lsort -unique $dropped]] endpoints dropped"
+  write_list $stem.hold_kept.txt $kept
+
+  # Each endpoint below the setup margin gets its launch side earlier: the
+  # clock cells that only the launching register's clock passes, from the
+  # register upwards, and a clock gate that misses its enable's setup is
+  # itself swapped first. A swap that harms another endpoint's setup is
+  # taken back. The check phase then weighs each against hold.
+  set starts [dict create]
+  set before [misses max $setup_margin starts]
+  puts "eco hold: [dict size $before] endpoints below $setup_margin ps of setup"
+  set swapped {}
+  set left {}
+  foreach end [dict keys $before] {
+    set capture [find_inst $block $end]
+    set launch  [path_register $block [dict get $starts $end] $reference]
+    if {$capture eq "NULL" || $launch eq "NULL"} {
+      lappend left [format "%s: %.2f ps, no register at one end" $end [endpoint_setup $end]]
+      continue
+    }
+    set cells [exclusive_cells $launch $capture]
+    if {[string match "ICG*" [[$capture getMaster] getName]]} {
+      set cells [linsert $cells 0 $capture]
+    }
+    foreach cell $cells {
+      if {[endpoint_setup $end] >= $setup_margin} {
+        break
+      }
+      set master [faster_master $cell]
+      if {$master eq "NULL"} {
+        continue
+      }
+      set slack [endpoint_setup $end]
+      set previous [$cell getMaster]
+      swap_cell $cell $master
+      set harm [harmed max $setup_margin $before $end]
+      if {[llength $harm] || [endpoint_setup $end] <= $slack} {
+        swap_cell $cell $previous
+        if {[llength $harm]} {
+          puts "eco hold: [$cell getName] left, it would take [lindex $harm 0] and [expr {[llength $harm] - 1}] more"
+        } else {
+          puts "eco hold: [$cell getName] left, it would not help $end"
+        }
+        continue
+      }
+      lappend swapped "[$cell getName] [$master getName] $end"
+      puts [format "eco hold: %s to %s, %s setup %.2f ps" [$cell getName] [$master getName] \
+        $end [endpoint_setup $end]]
+    }
+    if {[endpoint_setup $end] < $setup_margin} {
+      lappend left [format "%s: %.2f ps" $end [endpoint_setup $end]]
+    }
+  }
+  report_worst_slack -max
+  puts "eco hold: [llength $swapped] setup candidates, [llength $left] endpoints left"
+  foreach line $left {
+    puts "eco hold: left $line"
+  }
+  write_list $stem.setup.txt $swapped
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Check phase, fast corner: the setup candidates that hold allows
+# ------------------------------------------------------------------------------
+
+foreach line [read_list $stem.hold_kept.txt] {
+  apply_swap $block $db {*}$line
+}
+set before [misses min $hold_margin]
+puts "eco hold: [dict size $before] endpoints below $hold_margin ps of hold after the hold swaps"
+set kept [read_list $stem.hold_kept.txt]
+set dropped {}
+foreach line [read_list $stem.setup.txt] {
+  lassign $line name cell end
+  if {$end in $dropped} {
+    continue
+  }
+  set previous [apply_swap $block $db $name $cell]
+  set harm [harmed min $hold_margin $before ""]
+  if {[llength $harm]} {
+    swap_cell [$block findInst $name] $previous
+    lappend dropped $end
+    puts "eco hold: $name left, it would take [lindex $harm 0] and [expr {[llength $harm] - 1}] more"
+    continue
+  }
+  lappend kept "$name $cell"
+  puts "eco hold: $name to $cell for the setup of $end"
+}
 report_worst_slack -min
-puts "eco hold: [llength $swapped] clock cells swapped, [llength $left] endpoints left"
-foreach line $left {
-  puts "eco hold: left $line"
-}
-
-set file [open $eco_swaps w]
-foreach cell [lsort -unique $swapped] {
-  puts $file "[$cell getName] [[$cell getMaster] getName]"
-}
-close $file
+puts "eco hold: [llength $kept] cells swapped, [llength [lsort -unique $dropped]] setup endpoints dropped"
+write_list $eco_swaps [lsort -unique $kept]
