@@ -30,8 +30,16 @@ read_db $build/6_final.odb
 # Parasitics and constraints
 # ------------------------------------------------------------------------------
 
+# The extraction alone leaves the timer without parasitics (all 207,946
+# drivers unannotated on run 26's database): the SPEF is written and read
+# back. The constraints come after it, since the port budgets count from
+# the register nearest the mean clock arrival, picked while they are read.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $views/nsu_$corner.spef
+write_spef $spef
+read_spef $spef
+report_parasitic_annotation
 
 set ::clock_tree_built 1
 set ::timing_view 1
@@ -46,6 +54,8 @@ write_timing_model -library_name nsu_$corner $views/nsu_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/nsu.lef
   write_verilog $views/nsu.v
-  write_spef $views/nsu.spef
+  file rename -force $spef $views/nsu.spef
   write_sdc -no_timestamp $views/nsu.sdc
+} else {
+  file delete $spef
 }

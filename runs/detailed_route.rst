@@ -463,3 +463,72 @@ unchanged, and hold from -3.64 to +1.20 ps at FF (the lane-3 scan input
 margin. The trial's list was not finished into a database before that
 session ended, and its build folder was not kept; the third round's
 first database comes from the rebuild.
+
+10.1 Run 26: one corner a session
+---------------------------------
+
+On run 25 the round swapped nothing, yet sign-off's report at FF showed
+11 hold misses of up to 2.5 ps on scratchpad inputs (``signoff.rst``).
+Two sessions on run 25's database found the cause. A session of sign-off's
+own form (its Liberty, its FF SPEF, the constraints read after the
+parasitics) gave -2.53 ps on ``spd_col[7]`` to
+``u_apply.capture_col[7]`` with the kit's Liberty and with sign-off's
+copy alike. The round's own session with the fast corner alone, but with
+the constraints read before the extraction, gave +0.83 ps on the same
+path. The input and output delays count from the clock pin of the
+register nearest the mean clock arrival, which ``at_mean_arrival`` picks
+while the constraints are read. Read before the parasitics, it picked
+``u_merge.row_open[0]``; read after, it picked sign-off's register
+(``u_reduce.u_beat.u_fourth_lookup.digit_negative[3]_copy1``), whose
+extracted arrival is later. Via resistance was not the cause: the
+extraction rules already give the cuts 17.2 ohms and less, as the SPEF
+shows, and setting the cut layers' resistance changed no figure.
+
+Commit 8355603 makes the round three sessions of one corner each, each
+reading the constraints after the parasitics:
+
+* hold, at the fast corner: extracts the wires once, and picks clock
+  swaps for every endpoint below a 2 ps margin; a port end counts from
+  the reference register's clock cells, and a swap that takes another
+  endpoint below the margin (or one below it lower by more than 0.5 ps)
+  is taken back;
+* setup, at the slow corner: keeps each hold swap while setup stays above
+  5 ps or no worse than before, then picks swaps for endpoints below 1 ps
+  of setup: a clock gate that misses its enable's setup, and the clock
+  cells that only the launching register passes;
+* check, at the fast corner: keeps each setup swap that harms no hold
+  endpoint, and writes the list that ``flow/eco_swap.tcl`` applies.
+
+Run 26 is ``make signoff NUM_CORES=10`` on a copy of run 25's clone at
+commit 8355603, so it started from run 25's second-round database
+(``make -n gds`` listed only the round, finish and GDS). Its stage logs:
+
+==============  ========  =============================================
+Session         Time (s)  Result
+==============  ========  =============================================
+hold, FF        371       18 endpoints below 2 ps, worst -2.53 ps; 8
+                          clock cells to the faster flavour, worst
+                          +2.25 ps
+setup, SS       161       worst -0.47 ps before, +5.72 ps with the 8
+                          swaps; no endpoint below 1 ps, no setup swap
+check, FF       185       no endpoint below 2 ps; 8 swaps written
+swap            10        8 cells swapped, every wire kept
+finish          583
+GDS             50
+==============  ========  =============================================
+
+The 8 cells: ``clkbuf_2_3__f__166595_``, ``clkbuf_0__166595_`` and the
+clock gate ``_326111_`` above the apply unit's capture registers, the
+leaf buffers ``clkbuf_leaf_2_clk``, ``clkbuf_leaf_14_clk_regs``,
+``clkbuf_leaf_2_clk_regs`` and ``clkbuf_leaf_15_clk_regs``, and
+``macro_clock_buffer_4`` on the write data of ``u_final.u_macro``. The
+swap of ``clkbuf_leaf_2_clk_regs``, made for the hold of
+``u_ingress.capture_valid``, clocks ``u_ingress.buffer_count`` earlier and
+so also took the clock-gate enable ``_326068_/ENA`` from -0.47 to
++5.72 ps of setup.
+
+The first and second ECO stages (``flow/eco.tcl``, ``flow/eco_vt.tcl``)
+still read the constraints before the extraction, so their port paths
+count from another register than sign-off's. They were left so: a change
+to ``flow/eco.tcl`` reruns the ECO's routing (3 h 35 min in run 25), and
+the third round now times the ports as sign-off does.
