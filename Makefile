@@ -203,9 +203,10 @@ $(ECO2): $(ECO) flow/eco_vt.tcl flow/eco_swap.tcl $(STAGE_COMMON)
 	  NSU_SETUP_MARGIN=$(ECO2_SETUP_MARGIN))
 	$(call stage,flow/eco_swap.tcl,$@,NSU_INPUT=$(ECO) NSU_SWAPS=$(ECO2_SWAPS) NSU_OUTPUT=$@)
 
-# A third round for the last hold and setup misses: clock cells that only
-# one side of a missing path passes through, and a clock gate that misses
-# its enable's setup, are swapped to the faster flavour. Hold is timed in
+# A third round for the last hold, setup and slew misses: clock cells that
+# only one side of a missing path passes through, a clock gate that misses
+# its enable's setup, and the driver of a net over its slew limit are
+# swapped to the faster flavour. Hold is timed in
 # sessions with the fast corner alone and setup in one with the slow corner
 # alone, as sign-off times them; a hold swap keeps setup 5 ps clear, and a
 # setup swap keeps hold 2 ps clear.

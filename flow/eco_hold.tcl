@@ -6,11 +6,11 @@
 # Three sessions of one corner each, as sign-off times them (NSU_PHASE):
 #   hold   fast corner: swaps that mend hold, written as candidates
 #   setup  slow corner: the hold candidates that setup allows, then swaps
-#          that mend setup, written as candidates
+#          that mend setup or a pin's slew, written as candidates
 #   check  fast corner: the setup candidates that hold allows; writes the
 #          round's list of swaps
-# Each swap turns a clock cell, or a clock gate that misses setup, into the
-# faster flavour. The kit's flavours share one layout, so eco_swap.tcl
+# Each swap turns a clock cell, a clock gate that misses setup, or the
+# driver of a net over its slew limit into the faster flavour. The kit's flavours share one layout, so eco_swap.tcl
 # applies the list to the routed database without the router.
 
 proc eco_setting {name default} {
@@ -278,6 +278,41 @@ proc apply_swap {block db name cell} {
   return $before
 }
 
+# Pins over their slew limit, with the slack in ps, from the timer's own
+# report, since no command lists them
+proc slew_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set found [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+      dict set found $pin $slack
+    } elseif {[string match "*VIOLATED*" $line]} {
+      error "eco hold: slew report line not understood: $line"
+    }
+  }
+  return $found
+}
+
+# The cell that drives the net on a pin, or NULL for a port
+proc pin_driver {block pin} {
+  set inst [find_inst $block $pin]
+  if {$inst eq "NULL"} {
+    error "eco hold: no cell for the pin $pin"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco hold: no net on the pin $pin"
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+
 # ------------------------------------------------------------------------------
 # Hold phase, fast corner: swaps that mend hold
 # ------------------------------------------------------------------------------
@@ -422,12 +457,52 @@ if {$eco_phase eq "setup"} {
   foreach line $left {
     puts "eco hold: left $line"
   }
+
+  # A pin over Liberty's slew limit at the slow corner gets its net's
+  # driver in the faster flavour, while setup stays above the floor or no
+  # worse than before. The check phase weighs these against hold too.
+  set over [slew_violations]
+  puts "eco hold: [dict size $over] pins over the slew limit"
+  set slew_left {}
+  dict for {pin slack} $over {
+    if {![dict exists [slew_violations] $pin]} {
+      continue
+    }
+    set driver [pin_driver $block $pin]
+    if {$driver eq "NULL"} {
+      lappend slew_left "$pin: no cell drives its net"
+      continue
+    }
+    set master [faster_master $driver]
+    if {$master eq "NULL"} {
+      lappend slew_left "$pin: [$driver getName] has no faster flavour"
+      continue
+    }
+    set setup_before [worst_setup]
+    set previous [$driver getMaster]
+    swap_cell $driver $master
+    set setup [worst_setup]
+    if {$setup < $setup_floor && $setup < $setup_before - 0.01} {
+      swap_cell $driver $previous
+      lappend slew_left [format "%s: the faster %s would take setup to %.2f ps" $pin [$driver getName] $setup]
+      continue
+    }
+    lappend swapped "[$driver getName] [$master getName] $pin"
+    puts [format "eco hold: %s to %s for the slew at %s, setup %.2f ps" [$driver getName] \
+      [$master getName] $pin $setup]
+  }
+  dict for {pin slack} [slew_violations] {
+    lappend slew_left [format "%s: %.2f ps over the limit" $pin [expr {-$slack}]]
+  }
+  foreach line $slew_left {
+    puts "eco hold: slew left at $line"
+  }
   write_list $stem.setup.txt $swapped
   exit
 }
 
 # ------------------------------------------------------------------------------
-# Check phase, fast corner: the setup candidates that hold allows
+# Check phase, fast corner: the setup and slew candidates that hold allows
 # ------------------------------------------------------------------------------
 
 foreach line [read_list $stem.hold_kept.txt] {
@@ -451,7 +526,7 @@ foreach line [read_list $stem.setup.txt] {
     continue
   }
   lappend kept "$name $cell"
-  puts "eco hold: $name to $cell for the setup of $end"
+  puts "eco hold: $name to $cell for $end"
 }
 report_worst_slack -min
 puts "eco hold: [llength $kept] cells swapped, [llength [lsort -unique $dropped]] setup endpoints dropped"
