@@ -44,6 +44,10 @@ Run 24 is the second ECO round on run 23's routed database: setup repair
 by threshold-flavour swaps alone, with every wire kept. Run 25 is ``make
 signoff`` from a clean checkout (section 4); (l) marks the flavour-swap
 stage's own timing on the extracted wires, both corners in one session.
+Runs 26 and 27 are the third ECO round of commits 8355603 and f1ee9dc on
+run 25's second-round database, then finish and GDS (``detailed_route.rst``,
+section 10.1); (m) marks the round's own timing, one corner a session with
+the constraints read after the parasitics, setup at SS and hold at FF.
 
 ===  ========================  ==============  ==========  ========  =====  ========  ===  ==========  ======================
 Run  Netlist                   Stage           WNS (ps)    TNS (ns)  Hold   Overflow  DRC  Cell area   Record
@@ -90,6 +94,8 @@ Run  Netlist                   Stage           WNS (ps)    TNS (ns)  Hold   Over
 25   commit 4d80d82, area ABC  timing ECO      -14.02 (j)            +5.02                 32,423 um2  README.rst
 25   commit 4d80d82, area ABC  detailed route  -26.24 (l)  -0.34     +0.76            0    32,423 um2  README.rst
 25   commit 4d80d82, area ABC  flavour swaps   -0.47 (l)   -0.0005   +0.76            0    32,423 um2  README.rst
+26   run 25's second round     third round     +5.72 (m)   0         +2.25            0    32,423 um2  detailed_route.rst
+27   run 25's second round     third round     +5.72 (m)   0         +2.25            0    32,423 um2  detailed_route.rst
 ===  ========================  ==============  ==========  ========  =====  ========  ===  ==========  ======================
 
 Figures marked (a) were timed on the netlist with no placement, so wires
@@ -303,3 +309,11 @@ sign-off's are in ``signoff.rst``. There, the timing report at FF showed
 11 hold misses of up to 2.5 ps on scratchpad inputs that these figures
 missed, every own check passed, and the sign-off run had not ended when
 this record was landed.
+
+The next session judged run 25's remaining checks in a second, partial
+sign-off run, found why the third round had missed those hold misses (it
+read the constraints before the parasitics), and made the round time one
+corner a session. Runs 26 and 27 are that round on run 25's second-round
+database (``detailed_route.rst``, sections 10.1 and 10.2); run 26 is the
+``make signoff`` of commit 8355603 in a copy of this clone, with a whole
+sign-off run whose figures ``signoff.csv`` holds (``signoff.rst``).

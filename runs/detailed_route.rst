@@ -532,3 +532,34 @@ still read the constraints before the extraction, so their port paths
 count from another register than sign-off's. They were left so: a change
 to ``flow/eco.tcl`` reruns the ECO's routing (3 h 35 min in run 25), and
 the third round now times the ports as sign-off does.
+
+10.2 Run 27: the slew of the scan enable's tree
+-----------------------------------------------
+
+Run 25's sign-off failed its electrical check on three pins of one net,
+``net40808``, whose slew at SS was 323.5, 321.4 and 320.0 ps against
+Liberty's limit of 320 ps (``signoff.rst``). The net is a branch of the
+``scan_en`` fanout tree: ``fanout40825``, a BUFx2 of the slower flavour,
+drives 11 buffer inputs, among them ``fanout40459``, ``fanout40472`` and
+``fanout40735``. Run 26's swaps touch none of these cells, so the misses
+stand there too. Commit f1ee9dc lets the setup phase give such a net's
+driver the faster flavour while setup stays as it was, and the check
+phase weigh it against hold with the other swaps.
+
+Run 27 is ``make gds NUM_CORES=4`` on another copy of run 25's clone at
+commit f1ee9dc. Its round made run 26's eight swaps and, for the slew,
+``fanout40825`` to BUFx2 SLVT, with setup +5.72 ps at SS and hold
++2.25 ps at FF unchanged, and no pin left over the limit in its own
+timing:
+
+==============  ========  =============================================
+Session         Time (s)  Result
+==============  ========  =============================================
+hold, FF        462       as in run 26: 8 hold candidates
+setup, SS       232       8 kept; 3 pins over the slew limit, mended by
+                          one swap
+check, FF       200       9 swaps written
+swap            16        9 cells swapped, every wire kept
+finish          572
+GDS             58
+==============  ========  =============================================

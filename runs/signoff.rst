@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. signoff.rst
-.. Sign-off runs on the routed GDS of runs 22 to 25
+.. Sign-off runs on the routed GDS of runs 22 to 27
 .. ===========================================================================
 
 =========
@@ -9,6 +9,154 @@ Sign-off
 
 1 Runs
 ======
+
+Run 26: ``make signoff NUM_CORES=10`` on a copy of run 25's clone at commit
+8355603 rebuilt the third ECO round, finish, GDS and views
+(``detailed_route.rst``, section 10.1) and ran ``signoff run
+signoff/nsu.toml -j 10 --record --out build/signoff/full`` on them.
+The run took 12,965 s and ended with ``SIGNOFF FAIL``: 22 checks passed;
+``electrical`` and ``clocks`` failed on misses that had no pending row,
+and ``slack`` only on its stale row, since every one of its items passed;
+``mutants`` and ``size`` stood open on their rows. Its ``--record`` wrote
+the 19 figures that ``runs/signoff.csv`` now holds (setup +5.716 ps, hold
++2.126 ps, 158.3 mW). The clone lies outside the project's working folder,
+so ``lock`` compared nothing (N/A); ``signoff run signoff/nsu.toml --only
+lock --out build/signoff/lock`` in the project's folder passed it, 2 of 2.
+
+===========  =======  ==========  =============================================
+Check        Verdict  Time (s)    Run 26 gave
+===========  =======  ==========  =============================================
+design       PASS     72          14 of 14
+size         OPEN     91          174,430 logic cells against 150,000
+bench        PASS     98          15 of 15
+structure    PASS     152         7 of 7
+coverage     PASS     202         3 of 3
+equiv        PASS     404         6 of 6
+crossings    PASS     619         2 of 2
+gatesim      PASS     981         24 of 24
+mutants      OPEN     1,441       25 of 30 over all modules, the same five
+                                  survivors
+rtl          PASS     1,696       6 of 6, with no pending row
+drc          PASS     2,576       3 of 3, on 114 of the 570 windows; 53,928
+                                  markers in 15 rules that stock blocks break
+                                  too, not judged
+placement    PASS     3,619       4 of 4
+lvs          PASS     4,389       7 of 7
+grid         PASS     4,936       7 of 7
+power        PASS     5,873       3 of 3
+electrical   FAIL     6,466       11 of 13: three pins of ``net40808``, a
+                                  branch of the ``scan_en`` fanout tree, over
+                                  Liberty's 320 ps slew limit at SS in both
+                                  modes, worst ``fanout40459/A`` at 323.5 ps
+parasitics   PASS     6,484       3 of 3
+slack        FAIL     6,496       36 of 37: every setup, hold, gating and
+                                  pulse-width item passes in both modes at SS,
+                                  TT and FF; the pending row ``slack`` failed
+                                  as stale and is removed
+corners      PASS     6,500       11 of 11
+macros       PASS     9,209       11 of 11
+exceptions   PASS     11,668      3 of 3
+constrained  PASS     11,669      19 of 19
+clocks       FAIL     11,669      7 of 10: port skew at SS, TT and FF; at SS
+                                  ``u_apply.capture_enable[14]`` is clocked
+                                  at 597.9 ps against the mean arrival of
+                                  471.6 ps (126.3 ps, at most 45.45), and 298
+                                  of 589 port registers are over; 107.0 ps
+                                  at TT, 96.0 ps at FF
+sdc          PASS     11,670      20 of 20
+ir           PASS     12,291      2 of 2: VDD 2.96%, VSS 1.99%
+routing      PASS     12,928      6 of 6
+goals        PASS     0           2 of 2
+lock         N/A                  no lock folder beside the clone
+frozen       N/A                  the configuration freezes nothing
+rebuilt      N/A                  no view is listed
+antenna      N/A                  the kit has no antenna rules
+levels       N/A                  no hardened block
+faults       N/A                  no fault is listed
+record       N/A                  19 figures written, not compared
+===========  =======  ==========  =============================================
+
+The worst slacks in run 26's reports (``timing/MODE/CORNER``), in ps:
+
+======  ======  ========  ======
+Mode    Corner  Setup     Hold
+======  ======  ========  ======
+func    SS      +5.7      +13.1
+func    TT      +129.9    +7.8
+func    FF      +189.1    +2.1
+shift   SS      +5,531.8  +13.1
+shift   TT      +5,670.4  +7.8
+shift   FF      +5,735.1  +2.1
+======  ======  ========  ======
+
+``make checks NUM_CORES=4`` ran beside the sign-off run on run 26's final
+database, netlist, SPEF and DEF (log kept outside the repository), and
+every own check passed:
+
+::
+
+  CHECK latency rtl layer_norm 14, rtl softmax 14, 6_final layer_norm 14, 6_final softmax 14 required 14 PASS
+  CHECK fanout max 24 limit 24 PASS
+  CHECK power_ratio idle 3.0271 mW load 107.3046 mW ratio 2.8% limit 15% PASS
+  CHECK utilization 60.4% aspect 1.601 limit 1.5..1.7 slvt 4.1% limit 35% PASS
+  check_floorplan: all passed
+  CHECK routing_layers nets above M7 0 PASS
+  CHECK fourstate unknown cycles rtl 0/72, 6_final 0/72 limit 0 PASS
+  CHECK scan_flush chains 16/16 lengths 1390..1391 flops 22252/22252 PASS
+
+The ``make signoff`` of run 26 runs the same checks again after its
+sign-off run; that second pass had not ended when this record was
+landed.
+
+Run 27: ``make gds NUM_CORES=4`` on another copy at commit f1ee9dc, whose
+third ECO round also swaps the driver of a net over its slew limit
+(``detailed_route.rst``, section 10.2), then ``signoff run signoff/nsu.toml
+--only electrical,slack -j 6 --out build/signoff/partial``, a partial run
+and so no sign-off, in 3,791 s:
+
+==========  =======  ==========  =============================================
+Check       Verdict  Time (s)    Run 27 gave
+==========  =======  ==========  =============================================
+electrical  PASS     3,787       13 of 13
+slack       FAIL     3,791       36 of 37: every real item passes, setup
+                                 +5.716 ps at SS and hold +2.126 ps; the
+                                 pending row ``slack`` failed as stale
+==========  =======  ==========  =============================================
+
+Run 25, remaining checks: ``signoff run signoff/nsu.toml --only
+crossings,macros,grid,routing,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals,levels
+-j 8 --out build/signoff/rest`` in run 25's clone, on the same layout as
+the run below, judged the checks that its first run had not reached, in
+12,929 s:
+
+===========  =======  ==========  ============================================
+Check        Verdict  Time (s)    Run 25 gave
+===========  =======  ==========  ============================================
+grid         PASS     2,850       7 of 7
+lvs          PASS     3,024       7 of 7
+power        PASS     3,351       3 of 3
+crossings    PASS     4,199       2 of 2
+macros       PASS     5,159       11 of 11
+electrical   FAIL     5,893       11 of 13: the three slew misses of run 26
+parasitics   PASS     5,901       3 of 3
+slack        OPEN     5,909       33 of 36: setup -0.47 ps at SS on
+                                  ``_326068_/ENA``; hold -2.53 ps at FF on
+                                  ``spd_col[7]`` in both modes, 11 endpoints
+corners      PASS     5,910       11 of 11
+ir           PASS     9,124       2 of 2
+exceptions   PASS     11,630      3 of 3
+constrained  PASS     11,632      19 of 19
+clocks       FAIL     11,633      7 of 10: port skew at SS, TT and FF;
+                                  at SS ``u_apply.spd_ready`` is clocked at
+                                  601.3 ps against the mean clock arrival
+                                  of 471.6 ps (129.7 ps, at most 45.45), and
+                                  298 of 589 port registers are over
+sdc          PASS     11,634      20 of 20
+routing      PASS     12,929      6 of 6
+levels       N/A                  no hardened block
+goals        ERROR    0           the goals are bench figures, and the bench
+                                  was not among the checks run
+===========  =======  ==========  ============================================
 
 Run 25: ``make signoff NUM_CORES=10`` in the rebuild's own clone (commit
 56116b8, whose flow files are those of 172a075) ran ``signoff run
@@ -54,10 +202,11 @@ to ``u_apply.capture_col[7]`` at -2.5 ps, ``spd_col[8]``, ``[11]``,
 passed with 189 ps. The flow's own timing, with both corners in one
 session, had put the worst hold at +0.76 ps, so the third ECO round saw
 none of these. The input delays count from a register's clock pin (266 ps
-into the tree at FF on the worst path). A likely cause, not yet checked,
-is that this arrival differs when the slow corner is loaded beside the
-fast one, as in the flow's session, while sign-off loads one corner at a
-time. The SS and TT reports had not been written.
+into the tree at FF on the worst path). The cause, found later on the
+same database (``detailed_route.rst``, section 10.1), was the round's
+reading of the constraints before the parasitics: the register nearest
+the mean arrival was then picked on unextracted wires. The SS and TT
+reports had not been written by the landing.
 
 ``make checks`` ran beside the sign-off run on the same final database,
 netlist, SPEF and DEF (log kept outside the repository):
@@ -115,7 +264,7 @@ The lines below are the runs' own, from their logs
 ========
 
 Every check of the configuration is listed with its verdict in run 23 and
-in run 22. OPEN marks a failure that stands in ``signoff/pending``.
+in run 22; run 26's verdicts are in section 1. OPEN marks a failure that stands in ``signoff/pending``.
 
 =============  ==========  ==========  ========================================
 Check          Run 23      Run 22      Run 23 gave
