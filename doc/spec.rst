@@ -23,9 +23,14 @@ the per-column gamma and beta, and returns 16 FP8 E4M3 operands after exactly
 14 cycles.
 
 The block is one flat level named ``nsu`` on ASAP7, with one clock ``clk`` at
-909 ps (1.1 GHz) and six SRAM macros. The plan estimated about 50,000 placed
-cells. The frozen RTL gives about 200,000 after the clock tree. The apply
-lane count ``LANES`` is 8. Pass 1 accepts four elements every cycle
+909 ps (1.1 GHz) and six SRAM macros. The planned size is 200,000 cells.
+The first plan estimated about 50,000; the first synthesis of the full RTL
+at eight apply lanes gave about 175,000 logic cells (about 200,000 placed),
+since the FP32 reduction at four elements a cycle and the eight BF16 apply
+lanes cost more than planned, and the plan was corrected to that size. Four
+lanes would leave the pass-2 arithmetic six edges of the 14-cycle latency
+instead of eight, and the sixteen-lane option was removed in review. The
+apply lane count ``LANES`` is 8. Pass 1 accepts four elements every cycle
 (4.4 G elements/s) and pass 2 one beat every two cycles (8.8 G elements/s).
 
 The units are listed below in data-flow order. Each is one module in its own

@@ -1,6 +1,10 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+# Planned size, corrected after the first synthesis of the full RTL at LANES 8:
+# the FP32 reduction at four elements a cycle and eight BF16 apply lanes map to
+# about 175,000 logic cells (about 200,000 placed). Four lanes would leave the
+# pass-2 arithmetic six edges of the 14-cycle latency instead of eight.
+cells = 200000
 
 [limits]
 ir_drop_pct = 3
@@ -67,6 +71,12 @@ min = 4.4
 [[goal]]
 figure = "bench_pass2_gelem_per_s"
 min = 8.8
+
+# Outline fixed at RTL freeze: 54% starting utilization at about 1.6:1,
+# die 295.272 x 185.220 um
+[[goal]]
+figure = "die_area_um2"
+max = 54700
 
 [power]
 macro_mw.fakeram_256x128 = 5.0
