@@ -274,6 +274,16 @@ image: report
 	klayout -zz -r scripts/layout_png.py -rd platform=$(PLATFORM_DIR) \
 	  -rd def_file=$(BUILD)/reports/3_2_place.def -rd png=$(BUILD)/reports/3_2_place.png
 
+# Pictures of the final layout, cells by unit with macros and pins, and routing density
+PICTURE_LABEL ?= $(BUILD)
+
+.PHONY: picture
+picture: $(FINAL)
+	mkdir -p $(BUILD)/reports
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/layout_picture.py \
+	  -rd def_file=$(BUILD)/6_final.def -rd lef_files="$(NSU_LEFS)" -rd label="$(PICTURE_LABEL)" \
+	  -rd layout_png=$(BUILD)/reports/layout.png -rd density_png=$(BUILD)/reports/routing_density.png
+
 # Floorplan and scan targets of a placed database
 CHECK_INPUT  ?= $(PLACE)
 

@@ -125,6 +125,8 @@ A record is kept for each run that decided something, failed ones too:
   GDS, the router's memory and convergence, useful skew for clock-gate
   enables, and the timing ECO.
 * ``signoff.rst``: the full ``signoff`` run on run 22's routed GDS.
+* ``layout_run27.png`` and ``routing_density_run27.png``: run 27's final DEF
+  drawn by ``make picture PICTURE_LABEL="run 27"`` (``scripts/layout_picture.py``).
 
 3 Continuous integration
 ========================
