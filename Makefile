@@ -22,7 +22,7 @@ export TMPDIR := /tmp
 help:
 	@echo "synth floorplan pdn scan replicate gplace place   flow stages, in order"
 	@echo "cts groute route eco eco2 eco3 final gds           clock tree, routing, three timing ECO rounds, final database and GDS"
-	@echo "views                                             hand-off views"
+	@echo "views views-check                                 hand-off views, and their read-back check"
 	@echo "checks signoff                                    own checks of the routed database, full sign-off"
 	@echo "report image check                                timing, picture, floorplan and scan check"
 	@echo "ci ci-signoff ci-flow                             continuous integration"
@@ -244,17 +244,30 @@ $(GDS): $(FINAL)
 # Hand-off views
 # ==============================================================================
 
-# GDS, LEF abstract, netlist, SPEF and SDC, and a Liberty model for each
-# corner, each written in a session of its own
-VIEWS        := $(BUILD)/views
+# GDS, LEF abstract, netlist and SPEF, a Liberty model for each corner and
+# the SDC of each mode, in four sessions. The slow session extracts the
+# SPEF that the others read.
+VIEWS         := $(BUILD)/views
+VIEW_SESSIONS := slow fast func shift
 
 .PHONY: views
 views: $(FINAL) $(GDS) flow/views.tcl
-	for corner in slow fast; do \
-	  NSU_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$$corner.log; \
+	mkdir -p $(BUILD)/logs
+	rm -rf $(VIEWS)
+	for view in $(VIEW_SESSIONS); do \
+	  SECONDS=0; \
+	  NSU_VIEW=$$view $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$$view.log; \
+	  echo "time: views $$view $$SECONDS s"; \
 	done
 	cp $(GDS) $(VIEWS)/nsu.gds
 	ls -l $(VIEWS)
+
+# Each view read back by the tool that would take it, against the final DEF
+.PHONY: views-check
+views-check:
+	SECONDS=0; $(PYTHON_EXE) scripts/check_views.py --views $(VIEWS) --def $(BUILD)/6_final.def \
+	  2>&1 | tee $(BUILD)/logs/views_check.log; \
+	echo "time: views-check $$SECONDS s"
 
 # ==============================================================================
 # Reports and checks
@@ -306,8 +319,8 @@ checks: $(FINAL) $(GDS)
 # ==============================================================================
 
 # Every result from the committed files to GDS, the hand-off views, the full
-# sign-off run and the own checks. Hours long, so outside CI. The run's
-# figures go to runs/signoff.csv.
+# sign-off run, the own checks and the views' read-back. Hours long, so
+# outside CI. The run's figures go to runs/signoff.csv.
 .PHONY: signoff
 signoff: $(GDS)
 	$(MAKE) --no-print-directory views
@@ -316,6 +329,7 @@ signoff: $(GDS)
 	  2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
 	echo "time: signoff $$SECONDS s"; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
 	exit $$status
 
 # ==============================================================================

@@ -125,6 +125,7 @@ A record is kept for each run that decided something, failed ones too:
   GDS, the router's memory and convergence, useful skew for clock-gate
   enables, and the timing ECO.
 * ``signoff.rst``: the full ``signoff`` run on run 22's routed GDS.
+* ``views.rst``: the hand-off views of run 27, and how they were read back.
 
 3 Continuous integration
 ========================
