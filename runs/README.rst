@@ -127,6 +127,7 @@ A record is kept for each run that decided something, failed ones too:
 * ``signoff.rst``: the full ``signoff`` run on run 22's routed GDS.
 * ``layout_run27.png`` and ``routing_density_run27.png``: run 27's final DEF
   drawn by ``make picture PICTURE_LABEL="run 27"`` (``scripts/layout_picture.py``).
+* ``views.rst``: the hand-off views of run 27, and how they were read back.
 
 3 Continuous integration
 ========================
