@@ -1086,6 +1086,65 @@ def case_config():
     return case
 
 
+def case_mixed_rows():
+    case = Case("mixed_rows", 114)
+    rng = case.rng
+    tables(case, 0, 32, **FIRST)
+    nan, inf, ninf = BF16_NAN, BF16_POS_INF, BF16_NEG_INF
+    normal = lambda: gaussian_row(rng, 16, 0.0, 3.0)
+
+    # Rows opened in softmax and closed in layer norm. The layer-norm merge
+    # then reads the stored maximum as the mean and the stored sum as M2, so
+    # every kind of softmax record reaches the finalize division: finite,
+    # fully masked (-inf, +0), NaN, an infinite maximum and -0 elements.
+    openings = {
+        0: normal(),
+        1: [ninf] * 16,
+        2: [nan] + normal()[:15],
+        3: [inf] + normal()[:15],
+        4: [0x8000] * 16,
+        5: [bf16(-100.0)] * 16,
+        6: [ninf] * 15 + [bf16(-3.0e38)],
+        7: gaussian_row(rng, 16, 50.0, 0.01),
+    }
+    closings = {
+        0: normal(),
+        1: normal(),
+        2: normal(),
+        3: normal(),
+        4: [0x8000] * 16,
+        5: [bf16(-100.0)] * 16,
+        6: normal(),
+        7: gaussian_row(rng, 16, -50.0, 0.01),
+    }
+
+    # Layer-norm rows of -0 and +0 elements, whose M2 is +0
+    zeros = {8: [0x8000] * 16, 9: [0x0000] * 8 + [0x8000] * 8}
+
+    case.length(32)
+    case.mode(1)
+    for row, values in openings.items():
+        case.segment(row, 0, values)
+    case.mode(0)
+    for row, values in zeros.items():
+        case.segment(row, 0, values)
+
+    # Each epsilon closes a share of the rows: positive, negative, -0 and +0
+    last = {}
+    values = {}
+    epsilons = (EPSILON_DEFAULT, fp32(-1.0), 0x80000000, 0x00000000)
+    rows = list(openings) + list(zeros)
+    for group, epsilon in enumerate(epsilons):
+        case.epsilon(epsilon)
+        for row in rows[group::len(epsilons)]:
+            second = closings.get(row, zeros.get(row))
+            last[row] = case.segment(row, 16, second)
+            first = openings.get(row, zeros.get(row))
+            values[row] = first + second
+
+    read_layer(case, rows, values, 32, last)
+    return case
+
 def case_merge_hold():
     case = Case("merge_hold", 104, bound=800)
     rng = case.rng
@@ -2122,6 +2181,7 @@ CASES = {
     "lengths": case_lengths,
     "long_rows": case_long_rows,
     "config": case_config,
+    "mixed_rows": case_mixed_rows,
     "merge_hold": case_merge_hold,
     "gamma_beta": case_gamma_beta,
     "reset_traffic": choose_reset_traffic,

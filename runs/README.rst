@@ -125,6 +125,8 @@ A record is kept for each run that decided something, failed ones too:
   GDS, the router's memory and convergence, useful skew for clock-gate
   enables, and the timing ECO.
 * ``signoff.rst``: the full ``signoff`` run on run 22's routed GDS.
+* ``mutants.rst``: three attempts on the five surviving mutants, and the
+  bench case ``mixed_rows``.
 
 3 Continuous integration
 ========================

@@ -134,6 +134,9 @@ module nsu_tb;
     if (test_name == "gamma_beta") begin
       run_cases.push_back("reset_gamma_beta");
     end
+    if (test_name == "config") begin
+      run_cases.push_back("mixed_rows");
+    end
     case_index = 0;
     played_cycles = 0;
 
