@@ -12,9 +12,17 @@ Alderamin-NSU Design Review
 
 The plan was reviewed against the statement of work before design work began,
 by working concrete cases through it. A second reading of the plan later added
-the cases S1 to S6. Each fault below was shown by a failing case and fixed in
-the specification. The table gives the case, its severity, the fix, and the
-bench run or script that covers it.
+the cases S1 to S6. Each fault below was shown by a failing case, and R1 to S6
+are fixed in the specification. The table gives the case, its severity, the
+fix, and the bench run or script that covers it.
+
+The clock plan of the specification's section 6.1 was read in the same way,
+against the statement of work and sign-off's ``clocks`` check, before its
+first whole run. Its cases are C1 to C11, and their fixes are proposed for
+section 6.1 or the flow. Their figures come from the tree of run 25, the
+sign-off of runs 22 and 26, and a tree-stage trial of the plan's first steps
+(root buffer, unit gates among their registers, port groups moved once), all
+at SS with late arrivals unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +138,156 @@ bench run or script that covers it.
      - After reset, data beats are discarded until a segment start, and a
        beat that does not continue its segment discards the segment.
      - bench run ``reset_segment``
+   * - C1
+     - The ECO stage still sources ``flow/clock_skew.tcl``, which shortens
+       delay chains and moves clock pins by up to 30 ps on the routed
+       layout (run 26's 36 pin moves). Section 6.1 allows only flavour
+       swaps there, yet the third ECO round picks clock-cell swaps as useful
+       skew for hold and gating setup (8 in run 26), with no bound.
+     - high
+     - Drop ``flow/clock_skew.tcl`` from the ECO edits. Section 6.1 names
+       the clock swaps as useful skew, keeps them off every clock cell above
+       a port register and bounds the shift they may give any other.
+     - ECO log with no ``clock skew:`` line and its swap list; sign-off
+       ``clocks`` in the whole run
+   * - C2
+     - ``delay_gate_clocks`` delays any gate whose latest register is at or
+       before the mean by one BUFx4 (about 24 ps) and never asks whether a
+       port register lies below it. A scratchpad capture gate left at -2 ps
+       by the tree goes to about +22 ps, which spends the 20 ps kept for
+       routing.
+     - medium
+     - ``flow/gate_skew.tcl`` skips every gate with a port register below
+       it, found by the port walk of ``flow/clock_align.tcl``, as section
+       6.1 states.
+     - ``gate skew:`` log lines against the port registers of
+       ``scripts/clock_tree.tcl``; sign-off ``clocks``
+   * - C3
+     - The split of 25 ps at the tree stage and 20 ps for routing and repair
+       has no measured basis. Run 25's tree (placement wires) put the worst
+       port register 84 ps after a mean of 574.8 ps. Sign-off on the routed
+       run 26 put one 126.3 ps after a mean of 471.6 ps. No database has
+       been measured by both ``scripts/clock_tree.tcl`` and sign-off.
+     - high
+     - Run ``scripts/clock_tree.tcl`` on run 26 with its SPEF and compare
+       with sign-off's mean and its 597.9 ps at
+       ``u_apply.capture_enable[14]``. Measure the new tree again at global
+       route, and route it in detail only when every port register is
+       inside 45.45 ps less the drift found.
+     - ``scripts/clock_tree.tcl`` with ``NSU_SPEF`` on run 26, then on the
+       new run's global-route database
+   * - C4
+     - The tree-stage target is judged at SS only, and
+       ``scripts/clock_tree.tcl`` reports the slow corner only. Cell delay
+       scales with the corner but wire delay does not (the kit has one RC
+       set), so a group brought to the mean at SS through about 66 ps of new
+       wire (a 200 um move) comes out roughly 15 to 25 ps late at FF
+       (estimate).
+     - medium
+     - ``scripts/clock_tree.tcl`` gives the port spread at SS, TT and FF,
+       one corner to a session, and the 25 ps target holds at each. The
+       alignment prefers taps that need little new wire.
+     - ``scripts/clock_tree.tcl`` at the three corners on the tree stage's
+       database
+   * - C5
+     - A far move (``align_far_reach`` of 200 um) lets a BUFx12 drive up to
+       200 um of unbuffered wire to a stage gate's CLK pin. At the flow's M5
+       figures (19.3 ohm and 0.172 fF per um) the wire alone gives about
+       120 ps of slew (0.9 RC) at every corner, twice the 60 ps allowed at
+       TT. Only ``repair_design`` follows, which works to Liberty's slew
+       limit, and no script reports clock-pin slew before the ECO.
+     - medium
+     - One clock wire stays under about 100 um (about 30 ps of slew) or
+       gets a repeater. A move whose pin slew at SS exceeds 60 ps is taken
+       back, and ``scripts/clock_tree.tcl`` prints the worst clock-pin slew.
+     - slew line of ``scripts/clock_tree.tcl`` on the tree stage's
+       database; sign-off ``clocks`` slew at TT
+   * - C6
+     - ``flow/clock_align.tcl`` judges a group by its mean (done within
+       18 ps, a move taken only for 4 ps of gain), while the target is for
+       each register. A group spread 10 ps either side of its mean ends up
+       to 28 ps out. Groups still out after round 7 only print "stays", and
+       the stage does not fail. The trial left ``res_`` registers at up to
+       +51 ps and ``spd_`` at down to -46 ps.
+     - medium
+     - Judge each group by its worst register against 25 ps, split a group
+       whose own spread exceeds about 14 ps, and stop the tree stage with
+       an error when a port register is still beyond 25 ps after the last
+       round, so that no such tree is routed.
+     - the tree stage's verdict, seen to fail once on the trial tree with a
+       tightened limit; ``scripts/clock_tree.tcl``
+   * - C7
+     - Section 6.1 bounds the mean insertion delay (540 ps, 8.4 ps above the
+       trial) but sets no skew target for all registers (trial 460.8 to
+       619.7 ps) and no bound on the tree builder's balancing chains. Run 25
+       had 13 delay buffers above the ungated root and 10
+       (``delaybuf_32`` to ``delaybuf_41``) above the apply capture
+       registers, the first causes of its port skew.
+     - medium
+     - Add targets for all registers at SS (earliest and latest against the
+       mean) and a bound on delay buffers in series above any port register,
+       each figure with its reason.
+     - all-register and delay-buffer lines of ``scripts/clock_tree.tcl`` on
+       the tree stage's database
+   * - C8
+     - Each chain's leaves are stitched in the order of their first placed
+       flop, not by arrival, so about half the links between leaves run from
+       an earlier leaf to a later one. A link from a 470 ps leaf to a 610 ps
+       leaf (trial) needs on the order of 100 ps of delay at FF in shift,
+       and a chain of about 1,470 flops crosses dozens of leaves.
+     - medium
+     - Order each chain's leaves from the latest to the earliest arrival,
+       first and last flop kept, so that only the two end links can need
+       delay. Count the hold buffers on scan links apart from the others.
+     - hold buffers on scan links after the tree stage's repair; shift hold
+       at FF in sign-off ``slack``; scan flush simulation
+   * - C9
+     - "About 90 ps ahead" of the registers within 30 um has no tolerance,
+       no corner and no report, and ``flow/cts.tcl`` averages registers
+       within 30 um across and 60 um along. Run 15, built by the same rule,
+       clocked the SRAMs at 504 to 514 ps against registers at 515 to
+       583 ps, a lead of 1 to 79 ps. The macro clock nets are also taps of
+       the alignment, so a port group near ``u_beta0`` can load one.
+     - low
+     - State the lead as a range at SS, with hold at the macro inputs at FF
+       as the target. ``scripts/clock_tree.tcl`` prints each macro's lead
+       over the window of ``flow/cts.tcl``, and the alignment leaves the
+       macro clock nets out of its taps.
+     - macro lines of ``scripts/clock_tree.tcl``; hold at FF on macro pins
+       in sign-off ``slack``
+   * - C10
+     - With the unit gates among their units, the ungated trunk runs from
+       the clock pin to seven unit gates and carries the builder's balancing
+       buffers, and the statement of work counts it in the idle figure.
+       Section 6.1 gives no idle figure ("far below the 15% limit") and no
+       measurement before routing.
+     - low
+     - State the estimate against the 15% limit (run 26 gave 2.8% with the
+       gates beside the clock pin) and measure it on the tree stage's
+       database before routing.
+     - ``scripts/power_ratio.py --database`` on the tree stage's database;
+       own checks of the whole run
+   * - C11
+     - The two port-register walks differ. ``scripts/clock_tree.tcl`` walks
+       on through a clock gate's output to the registers below it, while
+       ``flow/clock_align.tcl`` stops at any net that is not a signal net.
+       A register reached from two ports (``u_apply.spd_ready`` from
+       ``spd_valid`` and ``rst_n``) is reported under the last port walked.
+     - low
+     - One port walk serves both scripts. Each register is reported under
+       every port that reaches it, and the count is compared with sign-off's
+       589.
+     - ``scripts/clock_tree.tcl`` count against sign-off's port-register
+       count in the whole run
+
+The clock plan was also checked without a fault in the following points.
+The 45.45 ps window is sign-off's (5% of 909 ps, above its 30 ps floor), and
+the plan's 590 port registers agree with sign-off's 589. Alignment and the
+ECO's pin moves both keep every register in its gating domain, since their
+taps come from the pin's own domain. A scratchpad capture gate, whose
+enable is ``spd_valid`` ANDed with a capture copy, keeps about 424 ps less
+its own delay to its registers and its setup for the path from the north
+pin once it is brought to the mean, which is an estimate that sign-off's
+gating items check. A unit gate's enable is launched after the gate's own
+clock, so its hold is met, and the root buffer takes the tree's 25 fF off
+the port's BUFx2.
