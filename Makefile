@@ -51,6 +51,30 @@ export NSU_FAST_LIBS := $(call lib_group,L SL,FF) $(foreach macro,$(MACROS),$(LI
 OPENROAD     := openroad -exit -no_init -threads $(NUM_CORES)
 
 # ==============================================================================
+# Content stamps
+# ==============================================================================
+
+# A stage reruns when the content of its committed inputs or of its settings
+# changes, not their dates, so that a fresh checkout over a kept build folder
+# rebuilds nothing. Each stage depends on a digest file that is rewritten
+# only when the digest changes.
+STAMPS       := $(BUILD)/stamps
+
+stamp = $(STAMPS)/$(1).digest
+
+define stamp_rule
+$(STAMPS)/$(1).digest: FORCE
+	@mkdir -p $(STAMPS); \
+	digest=$$$$( (cat $(2); echo '$(3)') | sha256sum | cut -c1-64); \
+	if [ ! -f $$@ ] || [ "$$$$(cat $$@)" != "$$$$digest" ]; then \
+	  echo $$$$digest > $$@; echo "stamp: inputs of $(1) changed"; \
+	fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ==============================================================================
 # Synthesis
 # ==============================================================================
 
@@ -75,7 +99,9 @@ ORFS         := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: synth
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) design.json flow/config.mk flow/synth.tcl constraints/func.sdc
+$(eval $(call stamp_rule,synth,$(RTL_FILES) design.json flow/config.mk flow/synth.tcl constraints/func.sdc,$(DONT_USE)))
+
+$(NETLIST): $(call stamp,synth)
 	mkdir -p $(SYNTH_DIR)
 	rm -f $(SYNTH_DIR)/1_1_yosys_canonicalize.rtlil
 	SECONDS=0; $(ORFS) $(CURDIR)/$@; echo "time: synthesis $$SECONDS s"
@@ -105,17 +131,25 @@ pdn: $(PDN)
 scan: $(SCAN)
 replicate: $(REPLICATE)
 
-$(FLOORPLAN): $(NETLIST) flow/floorplan.tcl flow/pins.tcl $(STAGE_COMMON)
+$(eval $(call stamp_rule,floorplan,flow/floorplan.tcl flow/pins.tcl $(STAGE_COMMON),$(NSU_OUTLINE)))
+
+$(FLOORPLAN): $(NETLIST) $(call stamp,floorplan)
 	$(call stage,flow/floorplan.tcl,$@)
 
-$(PDN): $(FLOORPLAN) flow/pdn.tcl $(STAGE_COMMON)
+$(eval $(call stamp_rule,pdn,flow/pdn.tcl $(STAGE_COMMON),))
+
+$(PDN): $(FLOORPLAN) $(call stamp,pdn)
 	$(call stage,flow/pdn.tcl,$@)
 
-$(SCAN): $(PDN) flow/scan.tcl $(STAGE_COMMON)
+$(eval $(call stamp_rule,scan,flow/scan.tcl $(STAGE_COMMON),))
+
+$(SCAN): $(PDN) $(call stamp,scan)
 	$(call stage,flow/scan.tcl,$@)
 
 # Copies of every register above the fanout limit, before the chains
-$(REPLICATE): $(SCAN) flow/replicate.tcl $(STAGE_COMMON)
+$(eval $(call stamp_rule,replicate,flow/replicate.tcl $(STAGE_COMMON),))
+
+$(REPLICATE): $(SCAN) $(call stamp,replicate)
 	$(call stage,flow/replicate.tcl,$@,NSU_INPUT=$(SCAN) NSU_OUTPUT=$@)
 
 # ==============================================================================
@@ -129,10 +163,14 @@ PLACE        := $(BUILD)/3_2_place.odb
 gplace: $(GLOBAL_PLACE)
 place: $(PLACE)
 
-$(GLOBAL_PLACE): $(REPLICATE) flow/global_place.tcl flow/pins.tcl $(STAGE_COMMON)
+$(eval $(call stamp_rule,gplace,flow/global_place.tcl flow/pins.tcl $(STAGE_COMMON),))
+
+$(GLOBAL_PLACE): $(REPLICATE) $(call stamp,gplace)
 	$(call stage,flow/global_place.tcl,$@)
 
-$(PLACE): $(GLOBAL_PLACE) flow/place.tcl $(STAGE_COMMON)
+$(eval $(call stamp_rule,place,flow/place.tcl $(STAGE_COMMON),))
+
+$(PLACE): $(GLOBAL_PLACE) $(call stamp,place)
 	$(call stage,flow/place.tcl,$@)
 
 # ==============================================================================
@@ -160,34 +198,42 @@ eco3: $(ECO3)
 final: $(FINAL)
 gds: $(GDS)
 
-$(CTS): $(PLACE) flow/cts.tcl $(STAGE_COMMON)
+$(eval $(call stamp_rule,cts,flow/cts.tcl flow/clock_align.tcl $(STAGE_COMMON),))
+
+$(CTS): $(PLACE) $(call stamp,cts)
 	$(call stage,flow/cts.tcl,$@)
 
-$(CTS_REPAIR): $(CTS) flow/cts_repair.tcl $(STAGE_COMMON)
+$(eval $(call stamp_rule,cts_repair,flow/cts_repair.tcl $(STAGE_COMMON),))
+
+$(CTS_REPAIR): $(CTS) $(call stamp,cts_repair)
 	$(call stage,flow/cts_repair.tcl,$@)
 
-$(GLOBAL_ROUTE): $(CTS_REPAIR) flow/global_route.tcl $(STAGE_COMMON)
+$(eval $(call stamp_rule,groute,flow/global_route.tcl $(STAGE_COMMON),))
+
+$(GLOBAL_ROUTE): $(CTS_REPAIR) $(call stamp,groute)
 	$(call stage,flow/global_route.tcl,$@)
 
-# The ECO stage takes the wires off every signal net and routes the design
-# again from its guides, so this routing only gives the ECO's extraction its
-# wires. The first iteration lays every net on its layers; the later ones
-# clear spacing violations (73 min of run 22's 1 h 44 min).
-ROUTE_END_ITER := 0
+# The design is routed once, to the end, and the ECO rounds route only the
+# nets that they change
+$(eval $(call stamp_rule,route,flow/detail_route.tcl $(STAGE_COMMON),))
 
-$(ROUTE): $(GLOBAL_ROUTE) flow/detail_route.tcl $(STAGE_COMMON)
-	$(call stage,flow/detail_route.tcl,$@,NSU_ROUTE_END_ITER=$(ROUTE_END_ITER))
+$(ROUTE): $(GLOBAL_ROUTE) $(call stamp,route)
+	$(call stage,flow/detail_route.tcl,$@)
 
-# Edits of the clock tree (clock_skew.tcl) and of the grid over the register
-# files (macro_grid.tcl), timing repair on extracted parasitics, then the
-# touched nets routed again in a session of its own, which holds no timing
-# data beside the router
-ECO_EDITS := flow/clock_skew.tcl flow/macro_grid.tcl
+# Edits of the grid over the register files (macro_grid.tcl), timing repair
+# on extracted parasitics, then the touched nets routed again in a session of
+# its own, which holds no timing data beside the router. The clock tree is
+# not edited here (specification section 6.1).
+ECO_EDITS := flow/macro_grid.tcl
 
-$(ECO_REPAIR): $(ROUTE) flow/eco.tcl flow/gate_skew.tcl $(ECO_EDITS) $(STAGE_COMMON)
+$(eval $(call stamp_rule,eco_repair,flow/eco.tcl flow/gate_skew.tcl flow/clock_align.tcl $(ECO_EDITS) $(STAGE_COMMON),$(ECO_EDITS)))
+
+$(ECO_REPAIR): $(ROUTE) $(call stamp,eco_repair)
 	$(call stage,flow/eco.tcl,$@,NSU_ECO_EDITS="$(ECO_EDITS)")
 
-$(ECO): $(ECO_REPAIR) flow/eco_route.tcl $(STAGE_COMMON)
+$(eval $(call stamp_rule,eco_route,flow/eco_route.tcl $(STAGE_COMMON),))
+
+$(ECO): $(ECO_REPAIR) $(call stamp,eco_route)
 	$(call stage,flow/eco_route.tcl,$@)
 
 # A second round on the first round's routed database: threshold-flavour
@@ -198,7 +244,9 @@ $(ECO): $(ECO_REPAIR) flow/eco_route.tcl $(STAGE_COMMON)
 ECO2_SETUP_MARGIN := 20
 ECO2_SWAPS        := $(BUILD)/5_4_eco_swaps.txt
 
-$(ECO2): $(ECO) flow/eco_vt.tcl flow/eco_swap.tcl $(STAGE_COMMON)
+$(eval $(call stamp_rule,eco2,flow/eco_vt.tcl flow/eco_swap.tcl $(STAGE_COMMON),$(ECO2_SETUP_MARGIN)))
+
+$(ECO2): $(ECO) $(call stamp,eco2)
 	$(call stage,flow/eco_vt.tcl,$(ECO2_SWAPS:.txt=.odb),NSU_INPUT=$(ECO) NSU_SWAPS=$(ECO2_SWAPS) \
 	  NSU_SETUP_MARGIN=$(ECO2_SETUP_MARGIN))
 	$(call stage,flow/eco_swap.tcl,$@,NSU_INPUT=$(ECO) NSU_SWAPS=$(ECO2_SWAPS) NSU_OUTPUT=$@)
@@ -214,13 +262,17 @@ ECO3_SWAPS       := $(BUILD)/5_5_eco_swaps.txt
 ECO3_HOLD_MARGIN := 2
 ECO3_SETTINGS     = NSU_INPUT=$(ECO2) NSU_SWAPS=$(ECO3_SWAPS) NSU_HOLD_MARGIN=$(ECO3_HOLD_MARGIN)
 
-$(ECO3): $(ECO2) flow/eco_hold.tcl flow/eco_swap.tcl $(STAGE_COMMON)
+$(eval $(call stamp_rule,eco3,flow/eco_hold.tcl flow/eco_swap.tcl $(STAGE_COMMON),$(ECO3_HOLD_MARGIN)))
+
+$(ECO3): $(ECO2) $(call stamp,eco3)
 	$(call stage,flow/eco_hold.tcl,$(BUILD)/5_5_eco_hold.odb,NSU_PHASE=hold $(ECO3_SETTINGS))
 	$(call stage,flow/eco_hold.tcl,$(BUILD)/5_5_eco_setup.odb,NSU_PHASE=setup $(ECO3_SETTINGS))
 	$(call stage,flow/eco_hold.tcl,$(BUILD)/5_5_eco_check.odb,NSU_PHASE=check $(ECO3_SETTINGS))
 	$(call stage,flow/eco_swap.tcl,$@,NSU_INPUT=$(ECO2) NSU_SWAPS=$(ECO3_SWAPS) NSU_OUTPUT=$@)
 
-$(FINAL): $(ECO3) flow/finish.tcl $(STAGE_COMMON)
+$(eval $(call stamp_rule,final,flow/finish.tcl $(STAGE_COMMON),))
+
+$(FINAL): $(ECO3) $(call stamp,final)
 	$(call stage,flow/finish.tcl,$@,NSU_INPUT=$(ECO3))
 
 # The layout merged with the cells' GDS. The macros are abstracts without
@@ -303,6 +355,19 @@ CHECK_INPUT  ?= $(PLACE)
 .PHONY: check
 check:
 	NSU_INPUT=$(CHECK_INPUT) $(OPENROAD) scripts/check_floorplan.tcl
+
+# Clock arrivals, skew and port-register spread of a stage's database at one
+# corner (SS, TT or FF), whose Liberty serves both of the loader's corners
+CLOCK_INPUT  ?= $(CTS_REPAIR)
+CLOCK_SPEF   ?=
+CLOCK_CORNER ?= SS
+
+.PHONY: clock-report
+clock-report:
+	NSU_INPUT=$(CLOCK_INPUT) NSU_SPEF=$(CLOCK_SPEF) \
+	NSU_SLOW_LIBS="$(call lib_group,L SL,$(CLOCK_CORNER)) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)" \
+	NSU_FAST_LIBS="$(call lib_group,L SL,$(CLOCK_CORNER)) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)" \
+	  $(OPENROAD) scripts/clock_tree.tcl
 
 # Own checks of the routed database: latency, fanout, idle against full-load
 # power, utilization and SLVT share, floorplan, pins and scan, signal layers,

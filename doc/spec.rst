@@ -306,11 +306,65 @@ All flip-flops are scan flip-flops in 16 chains of about equal length, stitched
 after placement. In shift mode ``scan_en`` is 1 and the SE pin of every clock
 gate follows it.
 
-Clock gating has two levels. One gate for each unit (ingress, reduction,
-merge, finalize, and each pair of apply lanes) sits near the clock root and
-closes when its unit has no work. Its enable is the unit's work ORed with the
-internal reset, so a synchronous reset reaches every flop behind a closed
-gate. Stage gates inferred in synthesis sit below them.
+Clock gating has two levels. One gate for each unit (reduction, merge,
+finalize, and each pair of apply lanes) closes when its unit has no work.
+Ingress, which captures the result stream, is not gated. A unit gate's enable
+is the unit's work ORed with the internal reset, so a synchronous reset
+reaches every flop behind a closed gate. Stage gates inferred in synthesis
+sit below them, on sets of at least 8 flops.
+
+6.1 Clock Tree
+--------------
+
+The tree is built once, after placement, and is not edited on the routed
+layout except by flavour swaps of its cells. Its figures are taken at SS
+with the extracted or estimated wires, from the ``clk`` pin to each
+register's clock pin. The targets are listed below. The port registers are
+the registers that capture an input port or drive an output port
+(``res_``, ``spd_``, ``opd_``, ``scan_in``, ``scan_out`` and ``rst_n``,
+about 590).
+
+=====================================  =========================================
+Figure                                 Target
+=====================================  =========================================
+Port registers, every corner           within 45.45 ps (5% of the period) of
+                                       the mean arrival at all registers
+Port registers after the tree stage    within 25 ps of the mean, so that
+                                       routing and repair keep 20 ps in hand
+Mean insertion delay, SS               at most 540 ps after the tree stage
+Clock-pin slew, TT                     at most 60 ps
+Macro clock pins                       about 90 ps ahead of the registers
+                                       within 30 um of the macro
+Hold buffers from the tree stage       fewer than the 9,312 of run 25
+=====================================  =========================================
+
+The tree is built as follows.
+
+* A BUFx16f beside the ``clk`` pin drives the tree, so that the port's driver
+  (a BUFx2 in the constraints) sees one small input instead of the tree's
+  25 fF.
+* Each unit gate stands at the centre of the registers that it gates, so its
+  subtree starts among them. Its enable path is then a local path, and the
+  trunk above it toggles while the unit is idle. The idle power stays far
+  below the 15% limit, since the trunks are a few percent of the tree.
+* The tree builder balances each gated subtree against the others with delay
+  buffers. The stage gates over the port registers have short subtrees and
+  come out 30 to 80 ps late. After the tree is built, each group of port
+  registers (the registers of one stage gate, or the port registers of one
+  leaf) is hung on the tree net of its own gating domain that brings the
+  group's mean arrival nearest to the mean of all registers, through a buffer
+  of its own where that is nearer. A move that leaves a group further from
+  the mean is taken back. No register leaves its gating domain.
+* Each macro's clock pins get a buffer of their own, fed from the ungated
+  tree net that brings them about 90 ps ahead of the registers around the
+  macro, since the macros' inputs need 50 ps of hold.
+* No other register is moved for useful skew. After routing, only a clock
+  gate whose enable misses its gating check may get clock delay, as long as
+  its registers stay within 25 ps after the mean and none of them is a port
+  register.
+* Each scan chain keeps its first and last flop and is stitched again leaf by
+  leaf, so that most links join two flops of one leaf and need no hold
+  buffer.
 
 7 Number Formats
 ================

@@ -1,6 +1,6 @@
 # ==============================================================================
 # cts.tcl
-# Clock tree with root gates and macro clocks
+# Clock tree, unit gates, macro clocks and port registers
 # ==============================================================================
 
 source flow/load.tcl
@@ -13,32 +13,28 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
-# Root gates
+# Unit gates
 # ------------------------------------------------------------------------------
 
-# The unit gates (ICGx2) move beside the clock pin, so that only the trunk
-# above them toggles when the units are idle
-set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
-set pin_box   [$clock_pin getBBox]
-set root_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set core      [$block getCoreArea]
-set root_y    [expr {[$core yMin] + round(3.0 * $dbu)}]
+source flow/clock_align.tcl
 
-set root_gates {}
+# Each unit gate (ICGx2) stands at the centre of the registers that it gates,
+# so that its subtree starts among them and its enable path stays short
+set unit_gates 0
 foreach inst [$block getInsts] {
-  if {[string match ICGx2_* [[$inst getMaster] getName]]} {
-    lappend root_gates $inst
+  if {![string match ICGx2_* [[$inst getMaster] getName]]} {
+    continue
   }
+  set registers [ca_registers [[$inst findITerm GCLK] getNet]]
+  if {![llength $registers]} {
+    error "cts: unit gate [$inst getName] gates no register"
+  }
+  lassign [ca_centre $registers] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr unit_gates
 }
-set spacing [expr {round(1.5 * $dbu)}]
-set column  0
-foreach gate $root_gates {
-  set offset [expr {($column % 2 ? 1 : -1) * (($column + 1) / 2) * $spacing}]
-  $gate setLocation [expr {$root_x + $offset}] $root_y
-  $gate setPlacementStatus PLACED
-  incr column
-}
-puts "Root gates: [llength $root_gates] placed beside the clock pin"
+puts "Unit gates: $unit_gates placed among their registers"
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -71,6 +67,22 @@ clock_tree_synthesis \
   -buf_list {BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
   -repair_clock_nets
+
+# ------------------------------------------------------------------------------
+# Clock root
+# ------------------------------------------------------------------------------
+
+# The port's driver, a BUFx2 in the constraints, took 89 ps and 165 ps of slew
+# into the tree's 25 fF. A buffer beside the pin takes that load off it.
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set pin_box   [$clock_pin getBBox]
+set core      [$block getCoreArea]
+insert_buffer -net clk -buffer_cell BUFx16f_ASAP7_75t_L -buffer_name clock_root_buffer \
+  -net_name clock_root \
+  -location [list [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}] \
+                  [expr {double([$core yMin]) / $dbu + 1.0}]]
+set root_buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
+puts "Clock root buffer: [$root_buffer getName]"
 
 # ------------------------------------------------------------------------------
 # Macros on the register tree
@@ -129,7 +141,7 @@ foreach entry $macro_clocks {
   lassign $entry inst mterm
   dict lappend macro_pins [$inst getName] [$inst getITerm $mterm]
 }
-set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
 foreach name [dict keys $macro_pins] {
   set iterms [dict get $macro_pins $name]
   lassign [centre [[lindex $iterms 0] getBBox]] x y
@@ -179,9 +191,16 @@ foreach name [dict keys $macro_pins] {
   foreach iterm $iterms {
     $iterm connect $output
   }
+  dict set ::align_macro_targets [$buffer getName] $target
   puts [format "Macro clock %s: buffer on %s, %.1f um, %.1f ps at the driver, %.1f ps wanted (%d registers)" \
     $name [$net getName] $distance $arrival $target $count]
 }
+
+# ------------------------------------------------------------------------------
+# Port registers at the mean arrival
+# ------------------------------------------------------------------------------
+
+align_port_registers $block
 
 # ------------------------------------------------------------------------------
 # Scan chains by clock leaf

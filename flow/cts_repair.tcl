@@ -21,7 +21,12 @@ set hold_margin 10
 report_worst_slack -max
 report_worst_slack -min
 
-repair_design
+# Slew and load with scan_en free and a margin, so that the scan-enable tree,
+# which case analysis hides in the functional mode, is built with room for
+# its routed wires (run 26 missed Liberty's 320 ps on one branch by 3.5 ps)
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns $repair_tns -verbose
 
 # Hold is repaired with scan_en free, so that the shift paths through the

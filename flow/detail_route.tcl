@@ -19,15 +19,18 @@ if {![grt::have_routes]} {
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# The router's own layer range, besides the global router's. Without it the
+# router kept M8 and M9 in its grid.
 set route_arguments [list \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
   -output_drc $build_reports/detail_route_drc.rpt \
   -drc_report_iter_step 1 \
   -verbose 1]
 
-# NSU_ROUTE_END_ITER stops the router after the iteration of that number
-# (counted from 0), with its violations left in the database. The flow sets
-# it, since the ECO stage routes every net again. The antenna repair, which
-# routes again, is then left out too.
+# NSU_ROUTE_END_ITER, for trials only, stops the router after the iteration
+# of that number (counted from 0), with its violations left in the database
+# and without the antenna repair
 set end_iteration ""
 if {[info exists ::env(NSU_ROUTE_END_ITER)] && $::env(NSU_ROUTE_END_ITER) ne ""} {
   set end_iteration $::env(NSU_ROUTE_END_ITER)

@@ -12,7 +12,6 @@ if {[info exists ::env(NSU_ECO_EDITS)]} {
   set eco_edits $::env(NSU_ECO_EDITS)
 }
 load_design $build/5_2_route.odb
-load_constraints constraints/func.sdc 1
 
 set build_reports $build/reports
 file mkdir $build_reports
@@ -43,6 +42,10 @@ load_parasitics
 
 define_process_corner -ext_model_index 0 X
 read_routed_parasitics $build/5_3_eco_before.spef
+
+# The constraints follow the parasitics, so that the port budgets count from
+# the register that sign-off takes as the mean arrival
+load_constraints constraints/func.sdc 1
 
 proc report_slack {title} {
   puts "eco: $title"
@@ -121,9 +124,12 @@ if {[llength $eco_edits]} {
 # Repair
 # ------------------------------------------------------------------------------
 
-# Slew and capacitance limits on the routed wires first
-repair_design
+# Slew and capacitance limits on the routed wires first, scan_en free
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 
+source flow/clock_align.tcl
 source flow/gate_skew.tcl
 # Clock gates whose enables miss the gating check get clock delay, as long
 # as the registers behind them stay within 25 ps after the mean arrival

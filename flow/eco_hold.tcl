@@ -233,12 +233,23 @@ proc path_register {block name reference} {
   return $inst
 }
 
+# Clock cells above a port register are never swapped, so that the port
+# registers stay where the tree stage put them (specification section 6.1)
+source flow/clock_align.tcl
+set port_clock_cells [dict create]
+foreach name [ca_port_registers $block] {
+  foreach cell [clock_cells [$block findInst $name]] {
+    dict set port_clock_cells $cell 1
+  }
+}
+puts "eco hold: [dict size $port_clock_cells] clock cells above port registers kept"
+
 # The clock cells of one end that the other end's clock doesn't pass
 proc exclusive_cells {own other} {
   set other_cells [clock_cells $other]
   set found {}
   foreach cell [clock_cells $own] {
-    if {$cell ni $other_cells} {
+    if {$cell ni $other_cells && ![dict exists $::port_clock_cells $cell]} {
       lappend found $cell
     }
   }
@@ -420,7 +431,7 @@ if {$eco_phase eq "setup"} {
       continue
     }
     set cells [exclusive_cells $launch $capture]
-    if {[string match "ICG*" [[$capture getMaster] getName]]} {
+    if {[string match "ICG*" [[$capture getMaster] getName]] && ![dict exists $::port_clock_cells $capture]} {
       set cells [linsert $cells 0 $capture]
     }
     foreach cell $cells {

@@ -1,7 +1,6 @@
 # ==============================================================================
 # eco_route.tcl
-# Timing ECO on the routed database, second part: detailed routing from the
-# guides of the repaired database (eco.tcl), and antenna repair
+# Detailed routing of the nets that the timing ECO changed
 # ==============================================================================
 
 source flow/load.tcl
@@ -13,26 +12,11 @@ file mkdir $build_reports
 
 set block [ord::get_db_block]
 
-# The router runs on the whole design from the guides. Started on the
-# repaired database with its wires, its first iteration grew past the
-# machine's memory: 48 GB resident at a fifth of the die on 8 threads, and
-# about 2 GB more every 30 s (run 23), where run 22's routing from guides
-# alone peaked at 46.7 GB on 14 threads. Every signal net therefore loses
-# its wires and keeps its global route: the guides of the first global
-# route, and the incremental global route's for the nets that the ECO
-# changed.
-set stripped 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr stripped
-  }
-}
-puts "eco route: $stripped nets lose their wires"
+# Every net that the repair left untouched keeps its wires, and the router
+# routes the nets whose wires the repair took off (eco.tcl) on the guides of
+# the incremental global route. Run 23's router, started so without a layer
+# range of its own, grew by 2 GB every 30 s, and that run routed every net
+# again instead.
 
 # Every net that lost its wires needs a guide from the incremental global
 # route, or the router would leave it open
@@ -103,6 +87,8 @@ proc route_touched {block arguments} {
 }
 
 set route_arguments [list \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
   -output_drc $build_reports/eco_route_drc.rpt \
   -drc_report_iter_step 1 \
   -verbose 1]

@@ -17,7 +17,6 @@ set setup_margin [eco_setting NSU_SETUP_MARGIN 20]
 puts "eco vt: $eco_input, swaps to $eco_swaps, setup margin $setup_margin ps"
 
 load_design $eco_input
-load_constraints constraints/func.sdc 1
 
 if {![design_is_routed]} {
   error "eco vt: the routed database has unrouted nets"
@@ -35,6 +34,10 @@ write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+
+# The constraints follow the parasitics, so that the port budgets count from
+# the register that sign-off takes as the mean arrival
+load_constraints constraints/func.sdc 1
 
 proc report_slack {title} {
   puts "eco vt: $title"

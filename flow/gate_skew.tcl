@@ -3,9 +3,8 @@
 # Useful skew for unit clock gates whose enables miss the gating check
 # ==============================================================================
 
-# The unit clock gates sit beside the clock pin and get the clock ahead of
-# the registers that drive their enables, so an enable path that crosses the
-# block can miss the gating check. Such a gate's clock is delayed by buffers
+# A clock gate gets the clock ahead of the registers that drive its enable,
+# so an enable path that crosses the block can miss the gating check. Such a gate's clock is delayed by buffers
 # on its clock pin alone, one at a time, while the paths launched by the
 # registers behind the gate keep the added delay and the margin. Paths into
 # those registers gain the same delay, and hold repair follows.
@@ -76,8 +75,30 @@ proc delay_gate_clocks {margin {late 1e9} {buffer BUFx4_ASAP7_75t_L} {step 25}} 
   set block [ord::get_db_block]
   set count 0
   set mean [mean_clock_arrival]
+
+  # Gates over port registers keep their clock, so that those registers stay
+  # where the tree stage put them (specification section 6.1)
+  set port_registers [dict create]
+  foreach register [ca_port_registers $block] {
+    dict set port_registers $register 1
+  }
+
   foreach gate [get_cells -filter {ref_name =~ ICG*}] {
     set name [get_full_name $gate]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [regsub -all {[][]} $name {\\&}]]
+    }
+    set over_ports 0
+    foreach pin [ca_registers [[$inst findITerm GCLK] getNet]] {
+      if {[dict exists $port_registers [[$pin getInst] getName]]} {
+        set over_ports 1
+        break
+      }
+    }
+    if {$over_ports} {
+      continue
+    }
     set enable [get_pins $name/ENA]
     for {set added 0} {$added < 4} {incr added} {
       set slack [get_property $enable slack_max]
@@ -96,7 +117,7 @@ proc delay_gate_clocks {margin {late 1e9} {buffer BUFx4_ASAP7_75t_L} {step 25}} 
           $name $slack $offset]
         break
       }
-      set location [[$block findInst $name] getLocation]
+      set location [$inst getLocation]
       set x [ord::dbu_to_microns [lindex $location 0]]
       set y [ord::dbu_to_microns [lindex $location 1]]
       insert_buffer -buffer_cell $buffer -load_pins [get_pins $name/CLK] \

@@ -34,7 +34,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_reports/congestion_repair_design.rpt
