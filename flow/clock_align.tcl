@@ -24,7 +24,8 @@ set align_buffer       BUFx4_ASAP7_75t_L
 set align_buffer_delay 22.0
 set align_far_buffer   BUFx12_ASAP7_75t_L
 set align_far_delay    28.0
-set align_far_reach    100.0
+set align_far_reach    180.0
+set align_segment      70.0
 
 # ------------------------------------------------------------------------------
 # Tree walks
@@ -282,10 +283,38 @@ proc ca_taps {pin} {
   return $taps
 }
 
+# Buffers of a far move: one beside the tap and one for each further
+# segment, so that no clock wire runs longer than a segment
+proc ca_repeaters {distance} {
+  expr {max(1, int(ceil($distance / $::align_segment)))}
+}
+
+# A chain of buffers from a tap towards a place, whose last output is
+# returned
+proc ca_chain {block net place distance} {
+  lassign [[[ca_driver $net] getInst] getLocation] start_x start_y
+  lassign $place end_x end_y
+  set count [ca_repeaters $distance]
+  set master [[ord::get_db] findMaster $::align_far_buffer]
+  for {set index 0} {$index < $count} {incr index} {
+    set x [expr {round($start_x + ($end_x - $start_x) * double($index) / $count)}]
+    set y [expr {round($start_y + ($end_y - $start_y) * double($index) / $count)}]
+    set buffer [odb::dbInst_create $block $master "port_clock_buffer_$::align_count"]
+    incr ::align_count
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "[$buffer getName]_clk"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  return $net
+}
+
 # The tap whose arrival, with the wire to the group, lands the group nearest
 # the target. A tap already taken in this round costs a little more, so that
 # the groups spread over several taps rather than load one.
-proc ca_best_tap {block taps place offset target reach} {
+proc ca_best_tap {block taps place offset target reach {per_buffer 0.0}} {
   lassign $place x y
   set dbu [$block getDbUnitsPerMicron]
   set best ""
@@ -295,7 +324,8 @@ proc ca_best_tap {block taps place offset target reach} {
     if {$distance > $reach} {
       continue
     }
-    set arrival [expr {$start + $distance / $::align_wire + $offset}]
+    set arrival [expr {$start + $distance / $::align_wire + $offset \
+      + $per_buffer * [ca_repeaters $distance]}]
     set taken 0
     if {[info exists ::align_taken([$net getName])]} {
       set taken $::align_taken([$net getName])
@@ -403,7 +433,7 @@ proc ca_align {block round} {
     if {$kind eq "handle"} {
       set below [expr {$group_mean - [ca_arrival $input]}]
     }
-    set far_best [ca_best_tap $block $taps $place [expr {$below + $::align_far_delay}] $target $::align_far_reach]
+    set far_best [ca_best_tap $block $taps $place $below $target $::align_far_reach $::align_far_delay]
     if {$far_best ne "" && ($best eq "" || [lindex $far_best 1] < [lindex $best 1] - 5.0)} {
       set best $far_best
       set far 1
@@ -420,33 +450,16 @@ proc ca_align {block round} {
     incr ::align_taken([$net getName])
 
     if {$far && $kind eq "leaf"} {
-      set master [[ord::get_db] findMaster $::align_far_buffer]
-      set buffer [odb::dbInst_create $block $master "port_clock_buffer_$::align_count"]
-      incr ::align_count
-      $buffer setLocation {*}[[[ca_driver $net] getInst] getLocation]
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $net
-      set output [odb::dbNet_create $block "[$buffer getName]_clk"]
-      $output setSigType CLOCK
-      [$buffer findITerm Y] connect $output
+      set output [ca_chain $block $net $place $distance]
       foreach pin $pins {
         $pin disconnect
         $pin connect $output
       }
-      set ::align_last([$buffer getName]) [list $net $error]
       puts [format "clock align: round %d, %s from %+.1f ps to about %+.1f ps, own buffer beside %s at %.0f um" \
         $round $label $error [expr {$arrival - $target}] [$net getName] $distance]
     } elseif {$far} {
       set ::align_last([$inst getName]) [list [$input getNet] $error]
-      set master [[ord::get_db] findMaster $::align_far_buffer]
-      set buffer [odb::dbInst_create $block $master "port_clock_buffer_$::align_count"]
-      incr ::align_count
-      $buffer setLocation {*}[[[ca_driver $net] getInst] getLocation]
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $net
-      set output [odb::dbNet_create $block "[$buffer getName]_clk"]
-      $output setSigType CLOCK
-      [$buffer findITerm Y] connect $output
+      set output [ca_chain $block $net $place $distance]
       $input disconnect
       $input connect $output
       puts [format "clock align: round %d, %s from %+.1f ps to about %+.1f ps, buffer beside %s at %.0f um" \

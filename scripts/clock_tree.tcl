@@ -165,6 +165,13 @@ foreach entry [lrange [lsort -real -decreasing -index 1 \
 # along it, the window of the tree stage
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set places {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![$inst isBlock] && [dict exists $arrivals $name]} {
+    lappend places [list {*}[$inst getLocation] [dict get $arrivals $name]]
+  }
+}
 foreach macro [$block getInsts] {
   if {![$macro isBlock]} {
     continue
@@ -173,12 +180,8 @@ foreach macro [$block getInsts] {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set near {}
-  dict for {name value} $arrivals {
-    set inst [$block findInst [regsub -all {[][]} $name {\\&}]]
-    if {$inst eq "NULL" || [$inst isBlock]} {
-      continue
-    }
-    lassign [$inst getLocation] inst_x inst_y
+  foreach place $places {
+    lassign $place inst_x inst_y value
     if {abs($inst_x - $x) < 30 * $dbu && abs($inst_y - $y) < 60 * $dbu} {
       lappend near $value
     }
