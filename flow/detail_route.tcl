@@ -19,11 +19,7 @@ if {![grt::have_routes]} {
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The router's own layer range, besides the global router's. Without it the
-# router kept M8 and M9 in its grid.
 set route_arguments [list \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $build_reports/detail_route_drc.rpt \
   -drc_report_iter_step 1 \
   -verbose 1]

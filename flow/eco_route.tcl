@@ -87,8 +87,6 @@ proc route_touched {block arguments} {
 }
 
 set route_arguments [list \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $build_reports/eco_route_drc.rpt \
   -drc_report_iter_step 1 \
   -verbose 1]
