@@ -96,6 +96,11 @@ Run  Netlist                   Stage           WNS (ps)    TNS (ns)  Hold   Over
 25   commit 4d80d82, area ABC  flavour swaps   -0.47 (l)   -0.0005   +0.76            0    32,423 um2  README.rst
 26   run 25's second round     third round     +5.72 (m)   0         +2.25            0    32,423 um2  detailed_route.rst
 27   run 25's second round     third round     +5.72 (m)   0         +2.25            0    32,423 um2  detailed_route.rst
+28   commit e459622            synthesis                                                   27,672 um2  clock_tree.rst
+28   commit e459622            global place    -97.35      -31.2                           clock_tree.rst
+28   commit e459622            detailed place  -0.61       -0.001                30,549 um2  clock_tree.rst
+28   commit e459622            clock tree      -2.64       -0.009    +2.18                 32,191 um2  clock_tree.rst
+28   commit e459622            global route    -94.02      -74.1     +8.10  0              32,215 um2  clock_tree.rst
 ===  ========================  ==============  ==========  ========  =====  ========  ===  ==========  ======================
 
 Figures marked (a) were timed on the netlist with no placement, so wires
@@ -130,6 +135,50 @@ A record is kept for each run that decided something, failed ones too:
 * ``views.rst``: the hand-off views of run 27, and how they were read back.
 * ``mutants.rst``: three attempts on the five surviving mutants, and the
   bench case ``mixed_rows``.
+
+Run 28 was built from a clean build folder at commit 270802f with
+``make gds NUM_CORES=12``. Its stages took the times below, as the Makefile's
+``time:`` lines give them.
+
+==========================  ========
+Stage                       Time (s)
+==========================  ========
+synthesis                   282
+floorplan                   17
+power grid                  88
+scan flops                  10
+register copies             22
+global placement            373
+detailed placement          391
+clock tree                  281
+clock-tree repair           1,152
+global route                911
+==========================  ========
+
+From the committed files to global route took 59 minutes, against about
+four hours in run 25, mainly because the tree repair added 7,188 hold
+buffers instead of 9,312 and global route ran no setup repair. Detailed
+route did not finish. The first attempt stopped at once, since this
+OpenROAD refuses ``detailed_route -bottom_routing_layer`` (DRT-0509); the
+layer range now comes from ``set_routing_layers`` alone. The second, at 12
+threads, was stopped by the kernel's out-of-memory killer at 70% of the
+first iteration with 49 GB resident. A third, at 8 threads with 40 GB of
+swap added on the machine, reached the same 37.7 GB at 30% of that
+iteration as the run at 12 threads (38.6 GB), so the router's memory grows
+with the area routed, not with its threads. It passed the first iteration
+with 12,712 violations at 46.7 GB resident and 19 GB in swap, and was still
+routing when the session ended. Bringing the router's peak well below the
+machine's 48 GB is open.
+
+The stages rerun on a change of their inputs' content. A fresh clone of
+commit 270802f over a kept build folder holding run 28's stages through the
+register copies rebuilt nothing (``make replicate`` took 0.19 s). A one-line
+edit of ``flow/replicate.tcl`` then reran that stage alone:
+
+.. code-block:: text
+
+  stamp: inputs of replicate changed
+  time: 2_4_replicate 24 s
 
 3 Continuous integration
 ========================

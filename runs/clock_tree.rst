@@ -107,3 +107,60 @@ about 300 ps ahead of the flops that drive their enables, so that an
 enable path has that much less time. Stage gates lose about 170 ps the same
 way. The worst setup paths of the tree stage ended on stage-gate enables
 (-203 ps before repair), which repair brought to within a few picoseconds.
+
+6 Run 28: the planned tree
+==========================
+
+Run 28 built the tree of the specification's section 6.1 (commit e459622)
+from a clean build folder: a BUFx16f beside the ``clk`` pin, the unit gates
+at the centre of their registers, the macro clock buffers aimed at their
+lead, and the port-register groups moved onto the taps nearest the mean
+(``flow/clock_align.tcl``). The alignment converged in the tree stage:
+
+.. code-block:: text
+
+  clock align: round 1, mean 534.7 ps, worst port group 121.9 ps from it, 48 groups moved
+  clock align: round 2, mean 534.2 ps, worst port group 32.9 ps from it, 27 groups moved
+  clock align: round 3, mean 534.5 ps, worst port group 21.8 ps from it, 12 groups moved
+  clock align: mean 534.6 ps, worst port register u_ingress.capture_row\[1\]$_DFFE_PP_ at -19.7 ps, 0 beyond 25 ps
+
+``make clock-report CLOCK_INPUT=build/flow/5_1_global_route.odb`` then gave
+the arrivals at SS on the global-route estimates of the wires:
+
+.. code-block:: text
+
+  CLOCK all registers: 22256, mean 553.3 ps, min 443.8, max 626.8, spread 183.1 ps
+  CLOCK ports opd_        148 registers, mean  552.7, from  -17.1 to   +8.2 ps of the mean
+  CLOCK ports res_         86 registers, mean  526.9, from  -27.3 to  -24.3 ps of the mean
+  CLOCK ports rst_n        20 registers, mean  543.4, from  -30.9 to   +2.9 ps of the mean
+  CLOCK ports scan_        32 registers, mean  558.5, from  -12.9 to  +15.8 ps of the mean
+  CLOCK ports spd_        322 registers, mean  545.3, from  -22.8 to  +19.6 ps of the mean
+  CLOCK port registers: 589, worst 30.9 ps from the mean against 45.45, 0 beyond
+
+The report stopped after the first two macros, because the register file
+``u_final.u_macro`` has ``rclk`` and ``wclk`` and no ``clk`` pin. The script
+now takes the later of the two. The fix was not run in this session, and
+the TT and FF reports of run 28 were stopped to free memory for the router.
+
+The figures of run 25's tree and of run 28's are compared below (SS).
+
+=================================  =============  ===============
+Figure                             Run 25         Run 28
+=================================  =============  ===============
+Mean insertion, tree stage         574.8 ps       534.6 ps
+Worst port register, tree stage    84.4 ps        19.7 ps
+Worst port register, global route  not taken      30.9 ps
+Hold endpoints at the tree repair  3,914          4,380
+Hold buffers at the tree repair    9,312          7,188
+Hold buffers at global route       not recorded   335
+Cell area after the tree repair    32,367 um2     32,191 um2
+=================================  =============  ===============
+
+The port registers keep 14.5 ps of the 45.45 ps window at global route, and
+the mean stays within the 540 ps target at the tree stage. Hold buffers fell
+by 23%, less than the plan hoped, since most hold endpoints are scan inputs
+in the shift mode and the scan chains were not reordered by arrival (design
+review case C8). Setup at global route was -94.0 ps (TNS -74.1 ns), against
+-69.3 ps in run 25, before any repair on extracted wires. The sign-off
+``clocks`` check has not been run on this tree: the routed database does not
+exist yet (see the run table's note on run 28).

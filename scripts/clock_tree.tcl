@@ -45,10 +45,16 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
   dict set arrivals [get_full_name $cell] [get_property $pin arrival_max_rise]
 }
-foreach pin [get_pins -hierarchical {*/clk}] {
+# The register files have a read and a write clock: the later one counts
+foreach pin [get_pins -hierarchical {*/clk */rclk */wclk}] {
   set cell [get_cells -of_objects $pin]
-  if {[string match fake* [get_property $cell ref_name]]} {
-    dict set arrivals [get_full_name $cell] [get_property $pin arrival_max_rise]
+  if {![string match fake* [get_property $cell ref_name]]} {
+    continue
+  }
+  set name [get_full_name $cell]
+  set value [get_property $pin arrival_max_rise]
+  if {![dict exists $arrivals $name] || $value > [dict get $arrivals $name]} {
+    dict set arrivals $name $value
   }
 }
 if {[dict size $arrivals] == 0} {
