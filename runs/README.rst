@@ -97,8 +97,8 @@ Run  Netlist                   Stage           WNS (ps)    TNS (ns)  Hold   Over
 26   run 25's second round     third round     +5.72 (m)   0         +2.25            0    32,423 um2  detailed_route.rst
 27   run 25's second round     third round     +5.72 (m)   0         +2.25            0    32,423 um2  detailed_route.rst
 28   commit e459622            synthesis                                                   27,672 um2  clock_tree.rst
-28   commit e459622            global place    -97.35      -31.2                           clock_tree.rst
-28   commit e459622            detailed place  -0.61       -0.001                30,549 um2  clock_tree.rst
+28   commit e459622            global place    -97.35      -31.2                                       clock_tree.rst
+28   commit e459622            detailed place  -0.61       -0.001                          30,549 um2  clock_tree.rst
 28   commit e459622            clock tree      -2.64       -0.009    +2.18                 32,191 um2  clock_tree.rst
 28   commit e459622            global route    -94.02      -74.1     +8.10  0              32,215 um2  clock_tree.rst
 ===  ========================  ==============  ==========  ========  =====  ========  ===  ==========  ======================
