@@ -183,6 +183,14 @@ edit of ``flow/replicate.tcl`` then reran that stage alone:
 3 Continuous integration
 ========================
 
+``.ci/run`` now runs the sign-off checks and the flow side by side
+(``make -j2 ci NUM_CORES=7``). From a fresh clone of commit 1564c84 with an
+empty HOME and only PATH set, it passed in 1,032 s, within the aim of 20
+minutes. The sign-off step (lock, design, bench, coverage and mutants) took
+634 s beside synthesis (344 s) and global placement (423 s). The early
+sign-off then took 103 s and the floorplan check 6 s. The figures of the
+earlier sequential run follow.
+
 ``.ci/run`` was run from a fresh copy of the committed RTL with the flow
 files, an empty HOME and no other environment than PATH, on 6 cores. It
 passed in 2,381 s, against an aim of 20 minutes. The steps took the times
