@@ -167,7 +167,7 @@ swap added on the machine, reached the same 37.7 GB at 30% of that
 iteration as the run at 12 threads (38.6 GB), so the router's memory grows
 with the area routed, not with its threads. It passed the first iteration
 with 12,712 violations at 46.7 GB resident and 19 GB in swap, and was still
-routing when the session ended. Bringing the router's peak well below the
+routing when it was stopped to free the machine for CI. Bringing the router's peak well below the
 machine's 48 GB is open.
 
 The stages rerun on a change of their inputs' content. A fresh clone of
