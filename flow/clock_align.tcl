@@ -311,6 +311,21 @@ proc ca_chain {block net place distance} {
   return $net
 }
 
+# A chain of port buffers left without loads is taken out back to its tap
+proc ca_drop_chain {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set driver [ca_driver $net]
+    if {$driver eq "NULL" || ![string match port_clock_buffer_* [[$driver getInst] getName]]} {
+      return
+    }
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 # The tap whose arrival, with the wire to the group, lands the group nearest
 # the target. A tap already taken in this round costs a little more, so that
 # the groups spread over several taps rather than load one.
@@ -382,17 +397,31 @@ proc ca_align {block round} {
     # A move that left its group further from the mean is taken back, and
     # the group stays there
     if {$kind eq "handle" && [info exists ::align_last([$inst getName])]} {
-      lassign $::align_last([$inst getName]) last_net last_error
+      lassign $::align_last([$inst getName]) last_net last_error predicted far
       unset ::align_last([$inst getName])
       if {abs($error) > abs($last_error)} {
+        set abandoned [$input getNet]
         $input disconnect
         $input connect $last_net
+        ca_drop_chain $abandoned
         set ::align_frozen([$inst getName]) 1
         puts [format "clock align: round %d, %s back on %s, %+.1f ps was worse than %+.1f ps" \
           $round $label [$last_net getName] $error $last_error]
         set worst [expr {max($worst, abs($last_error))}]
         incr moved
         continue
+      }
+      ca_drop_chain $last_net
+
+      # The wire model of a far move can miss by 20 ps on a buffered
+      # chain, so the group's next far move is corrected by what its
+      # last one missed
+      if {$far eq "1"} {
+        set miss [expr {$error - $predicted}]
+        if {[info exists ::align_correction($label)]} {
+          set miss [expr {$miss + $::align_correction($label)}]
+        }
+        set ::align_correction($label) $miss
       }
     }
     set worst [expr {max($worst, abs($error))}]
@@ -432,6 +461,9 @@ proc ca_align {block round} {
     set below 0.0
     if {$kind eq "handle"} {
       set below [expr {$group_mean - [ca_arrival $input]}]
+      if {[info exists ::align_correction($label)]} {
+        set below [expr {$below + $::align_correction($label)}]
+      }
     }
     set far_best [ca_best_tap $block $taps $place $below $target $::align_far_reach $::align_far_delay]
     if {$far_best ne "" && ($best eq "" || [lindex $far_best 1] < [lindex $best 1] - 5.0)} {
@@ -450,15 +482,17 @@ proc ca_align {block round} {
     incr ::align_taken([$net getName])
 
     if {$far && $kind eq "leaf"} {
+      set previous [[lindex $pins 0] getNet]
       set output [ca_chain $block $net $place $distance]
       foreach pin $pins {
         $pin disconnect
         $pin connect $output
       }
+      ca_drop_chain $previous
       puts [format "clock align: round %d, %s from %+.1f ps to about %+.1f ps, own buffer beside %s at %.0f um" \
         $round $label $error [expr {$arrival - $target}] [$net getName] $distance]
     } elseif {$far} {
-      set ::align_last([$inst getName]) [list [$input getNet] $error]
+      set ::align_last([$inst getName]) [list [$input getNet] $error [expr {$arrival - $target}] 1]
       set output [ca_chain $block $net $place $distance]
       $input disconnect
       $input connect $output
@@ -481,10 +515,12 @@ proc ca_align {block round} {
       set output [odb::dbNet_create $block "[$buffer getName]_clk"]
       $output setSigType CLOCK
       [$buffer findITerm Y] connect $output
+      set previous [[lindex $pins 0] getNet]
       foreach pin $pins {
         $pin disconnect
         $pin connect $output
       }
+      ca_drop_chain $previous
       set ::align_last([$buffer getName]) [list $net $error]
       puts [format "clock align: round %d, %s from %+.1f ps to about %+.1f ps, own buffer on %s at %.0f um" \
         $round $label $error [expr {$arrival - $target}] [$net getName] $distance]
@@ -502,6 +538,7 @@ proc align_port_registers {block} {
   set ::align_count 0
   array unset ::align_last
   array unset ::align_frozen
+  array unset ::align_correction
   for {set round 1} {$round <= $::align_rounds} {incr round} {
     estimate_parasitics -placement
     if {[ca_align $block $round] == 0} {
