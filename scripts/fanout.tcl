@@ -47,14 +47,17 @@ foreach load [final_loads [get_nets rst_n]] {
 # Sinks of each output pin of every other register. A macro's read-data
 # pins are registers of their own, so each pin is counted alone.
 set counts {}
+set reset_counts {}
 foreach register $registers {
   set name [get_full_name $register]
-  if {$name in $reset_registers} {
-    continue
-  }
   foreach output [get_pins -of_objects $register -filter "direction == output"] {
     set sinks [llength [final_loads [get_nets -quiet -of_objects $output]]]
-    lappend counts [list [get_full_name $output] $sinks]
+    set entry [list [get_full_name $output] [get_property $register ref_name] $sinks]
+    if {$name in $reset_registers} {
+      lappend reset_counts $entry
+    } else {
+      lappend counts $entry
+    }
   }
 }
 if {[llength $counts] == 0} {
@@ -62,16 +65,39 @@ if {[llength $counts] == 0} {
   exit 1
 }
 
-# Worst ten
-set counts [lsort -integer -decreasing -index 1 $counts]
-puts "[llength $counts] register outputs counted, reset registers left out: [join $reset_registers { }]"
-foreach entry [lrange $counts 0 9] {
-  puts [format "  %-60s %5d" {*}$entry]
+# The internal reset is the one exception that the limit allows. A register
+# whose data input is the rst_n pin through buffers and inverters alone
+# drives the reset tree, so its output nets are left out. Registers that
+# take rst_n through other logic, such as the ready registers, are counted.
+puts "Reset set aside: registers that load the rst_n pin through buffers and inverters alone"
+puts "([llength $reset_registers] below) drive the internal reset, and their output nets are not judged."
+puts "Every other register output is counted, the ready registers' included."
+puts [format "  %-60s %-24s %5s" "reset register output" "cell" "sinks"]
+foreach entry [lsort -index 0 $reset_counts] {
+  puts [format "  %-60s %-24s %5d" {*}$entry]
 }
 
-set worst [lindex $counts 0 1]
+# Every register output at the limit, by name
+set at_limit [lsort -index 0 [lsearch -all -inline -index 2 -exact -integer $counts $limit]]
+puts ""
+puts "[llength $counts] register outputs counted, [llength $at_limit] at the limit of $limit sinks:"
+puts [format "  %-60s %-24s %5s" "register output" "cell" "sinks"]
+foreach entry $at_limit {
+  puts [format "  %-60s %-24s %5d" {*}$entry]
+}
+
+# Worst ten
+set counts [lsort -integer -decreasing -index 2 $counts]
+puts ""
+puts "Worst ten register outputs:"
+foreach entry [lrange $counts 0 9] {
+  puts [format "  %-60s %-24s %5d" {*}$entry]
+}
+
+set worst [lindex $counts 0 2]
+set summary "max $worst limit $limit at_limit [llength $at_limit] reset_set_aside [llength $reset_registers]"
 if {$worst > $limit} {
-  puts "CHECK fanout max $worst limit $limit FAIL"
+  puts "CHECK fanout $summary FAIL"
   exit 1
 }
-puts "CHECK fanout max $worst limit $limit PASS"
+puts "CHECK fanout $summary PASS"
