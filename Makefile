@@ -24,6 +24,7 @@ help:
 	@echo "cts groute route eco eco2 eco3 final gds           clock tree, routing, three timing ECO rounds, final database and GDS"
 	@echo "views views-check                                 hand-off views, and their read-back check"
 	@echo "checks signoff                                    own checks of the routed database, full sign-off"
+	@echo "power-report                                      idle and full-load power reports by group"
 	@echo "report image check                                timing, picture, floorplan and scan check"
 	@echo "ci ci-signoff ci-flow                             continuous integration"
 	@echo "clean-flow                                        remove the flow's build folder"
@@ -375,19 +376,33 @@ clock-report:
 # one runs before the target fails.
 FINAL_NETLIST := $(BUILD)/6_final.v
 CHECKS_LOG    := $(BUILD)/logs/checks.log
+POWER_REPORTS ?= $(BUILD)/reports/power
 
 .PHONY: checks
 checks: $(FINAL) $(GDS)
 	rm -f $(CHECKS_LOG); failed=0; \
 	python3 scripts/latency.py rtl $(FINAL_NETLIST) 2>&1 | tee -a $(CHECKS_LOG) || failed=1; \
 	DESIGN=$(FINAL) $(OPENROAD) scripts/fanout.tcl 2>&1 | tee -a $(CHECKS_LOG) || failed=1; \
-	python3 scripts/power_ratio.py $(FINAL_NETLIST) --spef $(BUILD)/6_final.spef 2>&1 | tee -a $(CHECKS_LOG) || failed=1; \
+	python3 scripts/power_ratio.py $(FINAL_NETLIST) --spef $(BUILD)/6_final.spef --report $(POWER_REPORTS) \
+	  2>&1 | tee -a $(CHECKS_LOG) || failed=1; \
 	DESIGN=$(FINAL) $(OPENROAD) scripts/utilization.tcl 2>&1 | tee -a $(CHECKS_LOG) || failed=1; \
 	NSU_INPUT=$(FINAL) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee -a $(CHECKS_LOG) || failed=1; \
 	python3 scripts/routing_layers.py $(BUILD)/6_final.def 2>&1 | tee -a $(CHECKS_LOG) || failed=1; \
 	python3 scripts/fourstate.py rtl $(FINAL_NETLIST) 2>&1 | tee -a $(CHECKS_LOG) || failed=1; \
 	python3 scripts/scan_flush.py $(FINAL_NETLIST) 2>&1 | tee -a $(CHECKS_LOG) || failed=1; \
 	grep "^CHECK" $(CHECKS_LOG); exit $$failed
+
+# Idle and full-load power reports with the split by group, from the
+# workload's activity on a netlist and its parasitics
+POWER_NETLIST ?= $(FINAL_NETLIST)
+POWER_SPEF    ?= $(BUILD)/6_final.spef
+
+.PHONY: power-report
+power-report:
+	mkdir -p $(BUILD)/logs
+	SECONDS=0; python3 scripts/power_ratio.py $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+	  --report $(POWER_REPORTS) 2>&1 | tee $(BUILD)/logs/power_report.log; \
+	echo "time: power-report $$SECONDS s"
 
 # ==============================================================================
 # Sign-off

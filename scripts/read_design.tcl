@@ -18,11 +18,11 @@ if {![file exists $design]} {
 # timing groups on output pins, which the reader warns about by the hundred.
 proc read_typical_liberty {platform} {
   suppress_message STA 1212
-  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{RVT,LVT,SLVT}_TT_nldm_*] {
+  set ::liberty_files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{RVT,LVT,SLVT}_TT_nldm_*]]
+  lappend ::liberty_files $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeregfile_128x64.lib
+  foreach lib $::liberty_files {
     read_liberty $lib
   }
-  read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-  read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 }
 
 # Database, or DEF or netlist on the kit's LEF. Liberty follows a database,
