@@ -173,8 +173,8 @@ def signoff_power():
     """Sign-off's power settings: files.odb, window, mode, corner and macro powers."""
     configuration = tomllib.loads((ROOT / "signoff" / "nsu.toml").read_text())
     settings = dict(configuration.get("power", {}))
-    for include in [configuration.get("include", [])] if isinstance(configuration.get("include"), str) \
-            else configuration.get("include", []):
+    includes = configuration.get("include", [])
+    for include in [includes] if isinstance(includes, str) else includes:
         settings.update(tomllib.loads((ROOT / include).read_text()).get("power", {}))
     database = configuration["files"]["odb"]
     for name, value in configuration.get("vars", {}).items():
