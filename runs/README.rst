@@ -135,6 +135,9 @@ A record is kept for each run that decided something, failed ones too:
 * ``views.rst``: the hand-off views of run 27, and how they were read back.
 * ``mutants.rst``: three attempts on the five surviving mutants, and the
   bench case ``mixed_rows``.
+* ``evidence_scripts.rst``: the latency burst, the fanout table and the
+  power reports by group, tested on the synthesized netlist, a placed
+  database and the faulty inputs.
 
 Run 28 was built from a clean build folder at commit 270802f with
 ``make gds NUM_CORES=12``. Its stages took the times below, as the Makefile's
