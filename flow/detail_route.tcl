@@ -19,6 +19,22 @@ if {![grt::have_routes]} {
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# The router's memory in its first iteration grows with the number of its
+# workers, each 7 x 7 cells of the global grid, so the grid is coarsened to
+# twice the global router's 0.57 um first. At 20% of iteration 0 the router
+# held 16.1 GB on the coarse grid against 30.2 GB on the fine one.
+set gcell_factor 2
+set gcell_grid [[ord::get_db_block] getGCellGrid]
+set grid_x [$gcell_grid getGridX]
+set grid_y [$gcell_grid getGridY]
+set step_x [expr {([lindex $grid_x 1] - [lindex $grid_x 0]) * $gcell_factor}]
+set step_y [expr {([lindex $grid_y 1] - [lindex $grid_y 0]) * $gcell_factor}]
+$gcell_grid resetGrid
+$gcell_grid addGridPatternX [lindex $grid_x 0] \
+  [expr {int(ceil([llength $grid_x] / double($gcell_factor)))}] $step_x
+$gcell_grid addGridPatternY [lindex $grid_y 0] \
+  [expr {int(ceil([llength $grid_y] / double($gcell_factor)))}] $step_y
+
 set route_arguments [list \
   -output_drc $build_reports/detail_route_drc.rpt \
   -drc_report_iter_step 1 \
