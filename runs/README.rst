@@ -101,6 +101,11 @@ Run  Netlist                   Stage           WNS (ps)    TNS (ns)  Hold   Over
 28   commit e459622            detailed place  -0.61       -0.001                          30,549 um2  clock_tree.rst
 28   commit e459622            clock tree      -2.64       -0.009    +2.18                 32,191 um2  clock_tree.rst
 28   commit e459622            global route    -94.02      -74.1     +8.10  0              32,215 um2  clock_tree.rst
+29   commit 64237d5            synthesis                                                   27,672 um2  clock_tree.rst
+29   commit 64237d5            global place    -166.72     -37.4                                       clock_tree.rst
+29   commit 64237d5            detailed place  +0.44       0                               30,531 um2  clock_tree.rst
+29   commit 64237d5            clock tree      -0.74       -0.005    -1.76                 32,254 um2  clock_tree.rst
+29   commit 64237d5            global route    -75.72      -76.2     +9.91  0              32,287 um2  clock_tree.rst
 ===  ========================  ==============  ==========  ========  =====  ========  ===  ==========  ======================
 
 Figures marked (a) were timed on the netlist with no placement, so wires
@@ -173,6 +178,60 @@ with 12,712 violations at 46.7 GB resident and 19 GB in swap, and was still
 routing when it was stopped to free the machine for CI. Bringing the router's peak well below the
 machine's 48 GB is open.
 
+Run 29 is the same build from a clean folder (``make groute
+NUM_CORES=12``), whose tree stage stopped on the alignment's limit and was
+started again at commit 64237d5 with the alignment fix of
+``clock_tree.rst`` section 7. Only the tree stage and those after it
+reran. This machine ran each single-threaded stage 2.0 to 2.4 times slower
+than run 28's (power grid 198 s against 88 s), so the times are not
+comparable with run 28's:
+
+==========================  ===========  ===========
+Stage                       Run 28 (s)   Run 29 (s)
+==========================  ===========  ===========
+synthesis                   282          678
+floorplan                   17           35
+power grid                  88           198
+scan flops                  10           28
+register copies             22           44
+global placement            373          906
+detailed placement          391          826
+clock tree                  281          614
+clock-tree repair           1,152        2,943
+global route                911          2,324
+==========================  ===========  ===========
+
+The global placement of run 29 differs from run 28's at the same synthesis
+and thread count (-166.7 ps against -97.4 ps), so the placer does not
+repeat exactly at 12 threads. Global route read -75.7 ps of setup (TNS
+-76.2 ns), +9.9 ps of hold and no overflow.
+
+The router's memory was then measured on run 29's global route, in trial
+sessions of ``detailed_route -droute_end_iter 0`` with 4 threads, the
+access points of the global-route stage kept (``-no_pin_access``) and the
+global grid coarsened by a factor before routing. Before the first
+iteration the router held 4.1 GB. An earlier trial, on run 29's placed
+database routed globally without its tree, showed with ``malloc_stats``
+during its first iteration that its 18.7 GB resident were in use (for example
+4,007,429,568 of 4,008,960,000 bytes in one worker's arena), so the growth
+is the router's data, not a fragmented heap.
+
+=======  ==========  ==============  ==============  ==============
+Factor   Grid cell   10% of iter. 0  20% of iter. 0  30% of iter. 0
+=======  ==========  ==============  ==============  ==============
+1        0.57 um     17.0 GB         30.2 GB         stopped
+2        1.14 um     9.9 GB          16.1 GB         18.7 GB
+3        1.71 um     8.7 GB          stopped         stopped
+=======  ==========  ==============  ==============  ==============
+
+A worker spans 7 x 7 grid cells, so twice the cell gives a quarter of the
+workers. The growth fell to less than half with factor 2 and little more
+with factor 3, which took 10.8 min for the first tenth against 8.7 min.
+The detailed-route stage now routes on the grid of factor 2 (commit
+f8ce9ba, ``flow/detail_route.tcl``). The trial with factor 2 had 6,024
+violations at 30% of its first iteration and was stopped there, so the
+effect on convergence is not yet known.
+
 The stages rerun on a change of their inputs' content. A fresh clone of
 commit 270802f over a kept build folder holding run 28's stages through the
 register copies rebuilt nothing (``make replicate`` took 0.19 s). A one-line
@@ -191,7 +250,9 @@ edit of ``flow/replicate.tcl`` then reran that stage alone:
 empty HOME and only PATH set, it passed in 1,032 s, within the aim of 20
 minutes. The sign-off step (lock, design, bench, coverage and mutants) took
 634 s beside synthesis (344 s) and global placement (423 s). The early
-sign-off then took 103 s and the floorplan check 6 s. The figures of the
+sign-off then took 103 s and the floorplan check 6 s. A fresh clone of
+commit f8ce9ba passed the same way in 2,437 s on the slower machine of run
+29, beside that run's detailed route at 12 threads. The figures of the
 earlier sequential run follow.
 
 ``.ci/run`` was run from a fresh copy of the committed RTL with the flow

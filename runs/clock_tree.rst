@@ -164,3 +164,71 @@ review case C8). Setup at global route was -94.0 ps (TNS -74.1 ns), against
 -69.3 ps in run 25, before any repair on extracted wires. The sign-off
 ``clocks`` check has not been run on this tree: the routed database does not
 exist yet (see the run table's note on run 28).
+
+7 Run 29: the alignment's far moves
+===================================
+
+Run 29 built the same flow from a clean build folder at commit b1a5b5a with
+12 threads. Its global placement came out different from run 28's
+(-166.7 ps against -97.4 ps at the same synthesis area of 27,672 um2), and
+the tree stage then stopped on its own limit:
+
+.. code-block:: text
+
+  clock align: round 6, _326148_ from -26.0 ps to about -4.6 ps, buffer beside delaynet_87_clk at 150 um
+  clock align: round 7, mean 511.5 ps, worst port group 25.4 ps from it, 0 groups moved
+  clock align: mean 511.5 ps, worst port register u_ingress.capture_data\[55\]$_DFFE_PP_ at -25.8 ps, 75 beyond 25 ps
+  Error: cts.tcl, 203 clock align: 75 port registers beyond 25.0 ps of the mean
+
+The gate ``_326148_`` was given a chain of buffers from a far tap in each
+of rounds 2 to 6, each time predicted at about -5 ps and each time found
+near -27 ps again. The wire model of a far move counts 3 ps for every
+micrometre and 28 ps for each BUFx12 of the chain, which overstates a
+buffered 150 um run by about 22 ps, and the prediction of a far move,
+unlike that of a near one, did not count from the group's present arrival.
+Each new chain also left the previous one in place without loads.
+
+``flow/clock_align.tcl`` now corrects a group's next far move by what its
+last one missed, and takes out a chain of port buffers that is left without
+loads. On the same placement the stage then converged:
+
+.. code-block:: text
+
+  clock align: round 1, mean 511.4 ps, worst port group 75.1 ps from it, 61 groups moved
+  clock align: round 2, mean 511.1 ps, worst port group 28.3 ps from it, 23 groups moved
+  clock align: round 3, mean 511.4 ps, worst port group 24.4 ps from it, 5 groups moved
+  clock align: round 6, mean 511.3 ps, worst port group 24.4 ps from it, 0 groups moved
+  clock align: mean 511.3 ps, worst port register u_apply.g_lane\[3\].u_lane.operand\[0\]$_DFFE_PP_ at -18.6 ps, 0 beyond 25 ps
+
+``make clock-report CLOCK_INPUT=build/flow/5_1_global_route.odb
+CLOCK_CORNER=SS`` gave the arrivals at SS on the global-route estimates,
+now with the register file ``u_final.u_macro`` read at its later clock pin:
+
+.. code-block:: text
+
+  CLOCK all registers: 22258, mean 530.1 ps, min 424.2, max 600.4, spread 176.2 ps
+  CLOCK ports opd_        148 registers, mean  530.1, from  -19.8 to  +16.5 ps of the mean
+  CLOCK ports res_         86 registers, mean  523.9, from   -7.6 to   -5.3 ps of the mean
+  CLOCK ports rst_n        20 registers, mean  531.8, from  -19.1 to  +13.8 ps of the mean
+  CLOCK ports scan_        32 registers, mean  526.8, from  -22.7 to  +12.5 ps of the mean
+  CLOCK ports spd_        322 registers, mean  525.8, from  -19.1 to  +13.9 ps of the mean
+  CLOCK port registers: 589, worst 22.7 ps from the mean against 45.45, 0 beyond
+  CLOCK macro u_final.u_macro   443.8 ps,  82.1 ps ahead of 1945 registers around it
+  CLOCK tree buffers 4794, delay buffers 100, hold buffers 8323
+
+The six macros are clocked 72.5 to 102.7 ps ahead of the registers around
+them. The TT and FF reports were not run, and no routed database of this
+tree exists yet, so the sign-off ``clocks`` check has not been run on it.
+
+The table below adds run 29 to the comparison (SS).
+
+=================================  =============  ===============  ===============
+Figure                             Run 25         Run 28           Run 29
+=================================  =============  ===============  ===============
+Mean insertion, tree stage         574.8 ps       534.6 ps         511.3 ps
+Worst port register, tree stage    84.4 ps        19.7 ps          18.6 ps
+Worst port register, global route  not taken      30.9 ps          22.7 ps
+Hold endpoints at the tree repair  3,914          4,380            4,479
+Hold buffers at the tree repair    9,312          7,188            7,885
+Hold buffers at global route       not recorded   335              438
+=================================  =============  ===============  ===============
