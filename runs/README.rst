@@ -106,7 +106,11 @@ Run  Netlist                   Stage           WNS (ps)    TNS (ns)  Hold   Over
 29   commit 64237d5            detailed place  +0.44       0                               30,531 um2  clock_tree.rst
 29   commit 64237d5            clock tree      -0.74       -0.005    -1.76                 32,254 um2  clock_tree.rst
 29   commit 64237d5            global route    -75.72      -76.2     +9.91  0              32,287 um2  clock_tree.rst
+29   commit f8ce9ba            detailed route  (n)                                                     README.rst
 ===  ========================  ==============  ==========  ========  =====  ========  ===  ==========  ======================
+
+(n) Run 29's detailed route on a global grid twice as coarse was still
+routing in its third iteration at the end of the session (section 3).
 
 Figures marked (a) were timed on the netlist with no placement, so wires
 carry no load.
@@ -229,8 +233,25 @@ workers. The growth fell to less than half with factor 2 and little more
 with factor 3, which took 10.8 min for the first tenth against 8.7 min.
 The detailed-route stage now routes on the grid of factor 2 (commit
 f8ce9ba, ``flow/detail_route.tcl``). The trial with factor 2 had 6,024
-violations at 30% of its first iteration and was stopped there, so the
-effect on convergence is not yet known.
+violations at 30% of its first iteration and was stopped there.
+
+The committed stage (``make route NUM_CORES=12``) then ran on run 29's
+global route, beside the CI run of the next section. No swap was used.
+
+===========  ==========  ==========  =========
+Step         Time        Violations  Peak
+===========  ==========  ==========  =========
+pin access   13 min 49               2.4 GB
+iteration 0  44 min 28   38,338      29.4 GB
+iteration 1  46 min 16   5,517       31.9 GB
+===========  ==========  ==========  =========
+
+On the fine grid run 28's first iteration left 12,712 violations at
+46.7 GB resident with 19 GB in swap, and run 22's first two left 41,238
+and 4,256. The coarse grid leaves three times run 28's violations after
+the first iteration but about as many as run 22 after the second. The
+stage was still in its third iteration when this record was landed, so its
+end, its time and the ECO rounds on it are not known.
 
 The stages rerun on a change of their inputs' content. A fresh clone of
 commit 270802f over a kept build folder holding run 28's stages through the
