@@ -107,10 +107,20 @@ Run  Netlist                   Stage           WNS (ps)    TNS (ns)  Hold   Over
 29   commit 64237d5            clock tree      -0.74       -0.005    -1.76                 32,254 um2  clock_tree.rst
 29   commit 64237d5            global route    -75.72      -76.2     +9.91  0              32,287 um2  clock_tree.rst
 29   commit f8ce9ba            detailed route  (n)                                                     README.rst
+30   run 29's global route     detailed route  -48.99 (o)  -2.47     -6.10            0    32,287 um2  README.rst
+30   run 29's global route     timing ECO      +4.51 (j)   0         +5.03                 32,293 um2  README.rst
+30   run 29's global route     ECO routing     (p)                                                     README.rst
 ===  ========================  ==============  ==========  ========  =====  ========  ===  ==========  ======================
 
 (n) Run 29's detailed route on a global grid twice as coarse was still
 routing in its third iteration at the end of the session (section 3).
+
+(o) Run 30's routed database as the ECO stage read it: the extraction of
+the routed wires, the constraints read after them, both corners in one
+session. (p) The ECO's routing of the 3,603 nets without wires was stopped
+twice, on the fine grid for its memory and on the coarse grid for its
+violations (section 3), so run 30 has no database after the first ECO
+round.
 
 Figures marked (a) were timed on the netlist with no placement, so wires
 carry no load.
@@ -249,9 +259,65 @@ iteration 1  46 min 16   5,517       31.9 GB
 On the fine grid run 28's first iteration left 12,712 violations at
 46.7 GB resident with 19 GB in swap, and run 22's first two left 41,238
 and 4,256. The coarse grid leaves three times run 28's violations after
-the first iteration but about as many as run 22 after the second. The
-stage was still in its third iteration when this record was landed, so its
-end, its time and the ECO rounds on it are not known.
+the first iteration but about as many as run 22 after the second. That
+stage died with its session in its third iteration.
+
+Run 30 is the same stage at the same commit's flow files (``make gds
+NUM_CORES=12`` over the kept build folder of run 29, whose stamps left
+every stage through global route as it was). It started again from run
+29's global route and ended clean:
+
+===========================  ==========  ==========  =========
+Step                         Time        Violations  Peak
+===========================  ==========  ==========  =========
+pin access                   11 min 53               2.4 GB
+iteration 0                  46 min 13   38,338      29.2 GB
+iteration 1                  45 min 26   5,517       32.2 GB
+iteration 2                  40 min 36   4,761       32.2 GB
+iteration 3                  22 min 54   70          32.2 GB
+iterations 4 to 7 (guides)   3 min 0     10          32.2 GB
+iteration 8 (stubborn)       18 min 45   0           40.3 GB
+whole stage                  3 h 11 min  0           40.3 GB
+===========================  ==========  ==========  =========
+
+The first two iterations repeated run 29's counts exactly. The last
+iteration, which routes the few tiles left over in larger windows, raised
+the peak from 32.2 GB to 40.3 GB for 10 violations; no swap was used, but
+a trial of the ECO stage's repair on the global route ran beside the
+router at 3 threads with about 8 GB until iteration 3. The peak stays
+below the machine's 48 GB but not well below it: the stubborn-tiles step
+is the next place to bring it down.
+
+The first ECO round (``flow/eco.tcl``) then ran on the routed database in
+1,763 s at 12 threads. The extraction read -48.99 ps of setup (TNS
+-2.47 ns) and -6.10 ps of hold, against -75.7 ps and -76.2 ns on the
+global route's estimates. The edits of the grid over the two register
+files took the wires off 27 nets, and the repair resized 1,372 cells
+(1,266 of them to the faster flavour), swapped the pins of 152, cloned 6
+and added one buffer and 47 hold buffers, for +4.51 ps of setup and
++5.03 ps of hold on its own figures, with no wire on the changed nets. It
+took the wires off 687 nets, and 3,603 nets were left without wires for
+the ECO's routing session (``flow/eco_route.tcl``), which did not end:
+
+- On the 0.57 um grid that the incremental global route leaves in the
+  database, the router held 28.7 GB at 10% of its first iteration and
+  46.8 GB at 20%, with 0 violations so far, and the machine began to
+  swap. It was stopped there.
+- With the grid coarsened to 1.14 um before routing, as in the first
+  route, the router held 31.5 GB at 40%, but counted 1,439,074 violations
+  from 30% of its first iteration on, against 0 at 10% and 20%. It was
+  stopped, and the change was not kept. Their kinds were not read, since
+  the router writes its report at the end of an iteration.
+- A trial outside the flow repeated the coarse grid with the guides of
+  the 199,576 routed nets cleared, so that only the 3,603 open nets had
+  guides (37,759 guides against 1,692,847): it counted 1,439,055
+  violations at 30%, with 26.7 GB at 20%. The guides of the untouched
+  nets are therefore not their cause.
+
+The ECO rounds therefore need a routing step whose memory does not grow
+with the whole die: the touched nets alone, or a global route of the
+ECO that keeps the grid of the first route. Until then run 30 has no
+final database, no GDS and no sign-off run.
 
 The stages rerun on a change of their inputs' content. A fresh clone of
 commit 270802f over a kept build folder holding run 28's stages through the

@@ -232,3 +232,52 @@ Hold endpoints at the tree repair  3,914          4,380            4,479
 Hold buffers at the tree repair    9,312          7,188            7,885
 Hold buffers at global route       not recorded   335              438
 =================================  =============  ===============  ===============
+
+8 Run 30: the routed tree
+=========================
+
+Run 30 routed run 29's global route to the end (``runs/README.rst``,
+section 3). ``make clock-report CLOCK_INPUT=build/flow/5_2_route.odb
+CLOCK_SPEF=build/flow/5_3_eco_before.spef`` with ``CLOCK_CORNER`` set to
+SS, TT and FF read the arrivals of the routed tree on the ECO stage's
+extraction of those wires, before any ECO edit:
+
+.. code-block:: text
+
+  SS: CLOCK all registers: 22258, mean 477.1 ps, min 391.3, max 562.5, spread 171.2 ps
+  SS: CLOCK ports opd_        148 registers, mean  480.3, from  -12.0 to  +21.4 ps of the mean
+  SS: CLOCK ports res_         86 registers, mean  482.4, from   -2.7 to   +6.6 ps of the mean
+  SS: CLOCK ports rst_n        20 registers, mean  489.2, from   -7.3 to  +25.6 ps of the mean
+  SS: CLOCK ports scan_        32 registers, mean  474.8, from  -17.2 to  +11.1 ps of the mean
+  SS: CLOCK ports spd_        322 registers, mean  484.1, from   -7.3 to  +26.5 ps of the mean
+  SS: CLOCK port registers: 589, worst 26.5 ps from the mean against 45.45, 0 beyond
+  TT: CLOCK all registers: 22258, mean 364.7 ps, min 305.1, max 439.9, spread 134.8 ps
+  TT: CLOCK port registers: 589, worst 24.5 ps from the mean against 45.45, 0 beyond
+  FF: CLOCK all registers: 22258, mean 300.5 ps, min 253.6, max 370.9, spread 117.4 ps
+  FF: CLOCK port registers: 589, worst 23.5 ps from the mean against 45.45, 0 beyond
+  SS: CLOCK worst clock-pin slew 103.7 ps at u_apply.g_lane[2].u_lane.gamma_saved[10]$_DFF_P_/CLK
+  SS: CLOCK tree buffers 4794, delay buffers 100, hold buffers 8323
+
+The extracted wires put the mean insertion delay at SS 53 ps below the
+global route's estimate (477.1 ps against 530.1 ps), and the worst port
+register 3.8 ps further out (26.5 ps against 22.7 ps), still with 19 ps to
+spare at SS, 21 ps at TT and 22 ps at FF. The worst port registers are
+``spd_`` and reset registers clocked late. The six macros are clocked
+59.5 to 89.5 ps ahead of the registers around them at SS, 43.7 to 68.4 ps
+at TT and 35.3 to 56.9 ps at FF.
+
+These are the project's own reports, not sign-off's ``clocks`` check, which
+reads the final database after the ECO rounds. The ECO's repair adds clock
+delay only on clock gates whose registers stay within 25 ps after the mean
+(``flow/gate_skew.tcl``).
+
+=================================  ====================  ====================
+Figure                             Run 29, global route  Run 30, routed
+=================================  ====================  ====================
+Mean insertion at SS               530.1 ps              477.1 ps
+Worst port register at SS          22.7 ps               26.5 ps
+Worst port register at TT          not taken             24.5 ps
+Worst port register at FF          not taken             23.5 ps
+Tree and hold buffers, delay       4,794, 8,323, 100     4,794, 8,323, 100
+buffers in the clock report
+=================================  ====================  ====================
