@@ -227,9 +227,12 @@ $(ROUTE): $(GLOBAL_ROUTE) $(call stamp,route)
 # not edited here (specification section 6.1).
 ECO_EDITS := flow/macro_grid.tcl
 
-$(eval $(call stamp_rule,eco_repair,flow/eco.tcl flow/gate_skew.tcl flow/clock_align.tcl $(ECO_EDITS) $(STAGE_COMMON),$(ECO_EDITS)))
+# The routed wires are extracted by a session that writes no database
+# (extract.tcl), since the extraction rewrites them in the database it reads.
+$(eval $(call stamp_rule,eco_repair,flow/extract.tcl flow/eco.tcl flow/gate_skew.tcl flow/clock_align.tcl $(ECO_EDITS) $(STAGE_COMMON),$(ECO_EDITS)))
 
 $(ECO_REPAIR): $(ROUTE) $(call stamp,eco_repair)
+	$(call stage,flow/extract.tcl,$(BUILD)/5_3_eco_before.odb,NSU_INPUT=$(ROUTE) NSU_SPEF=$(BUILD)/5_3_eco_before.spef)
 	$(call stage,flow/eco.tcl,$@,NSU_ECO_EDITS="$(ECO_EDITS)")
 
 $(eval $(call stamp_rule,eco_route,flow/eco_route.tcl $(STAGE_COMMON),))

@@ -27,21 +27,20 @@ if {![design_is_routed]} {
 # Parasitics of the routed wires
 # ------------------------------------------------------------------------------
 
-# The kit has one set of extraction rules. Each corner reads the SPEF on its
-# own, since one read annotates only the first corner.
-proc read_routed_parasitics {spef} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-
-# Wire RC for the repair's estimates on the nets it changes
+# The SPEF comes from a session of its own (extract.tcl), since the
+# extraction rewrites the wires of the database it reads, and this stage
+# writes its database for the router, which keeps every untouched wire. Each
+# corner reads the SPEF on its own, since one read annotates only the first
+# corner. The wire RC serves the repair's estimates on the nets it changes.
 load_parasitics
 
-define_process_corner -ext_model_index 0 X
-read_routed_parasitics $build/5_3_eco_before.spef
+set spef $build/5_3_eco_before.spef
+if {![file exists $spef]} {
+  error "eco: no extraction of the routed database at $spef"
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 
 # The constraints follow the parasitics, so that the port budgets count from
 # the register that sign-off takes as the mean arrival

@@ -14,9 +14,11 @@ set block [ord::get_db_block]
 
 # Every net that the repair left untouched keeps its wires, and the router
 # routes the nets whose wires the repair took off (eco.tcl) on the guides of
-# the incremental global route. Run 23's router, started so without a layer
-# range of its own, grew by 2 GB every 30 s, and that run routed every net
-# again instead.
+# the incremental global route. In run 30 the ECO session had extracted its
+# own parasitics, which rewrote the untouched wires in the database it wrote
+# (extract.tcl); this router then counted 1.44 million violations and held
+# 46.8 GB at 20% of its first iteration on the 0.57 um grid. The ECO stage now
+# reads a SPEF that a session of its own extracted.
 
 # Every net that lost its wires needs a guide from the incremental global
 # route, or the router would leave it open
@@ -40,6 +42,24 @@ if {[llength $unguided]} {
 }
 
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The same coarse global grid as the first detailed route (detail_route.tcl):
+# the incremental global route set the database's grid back to the global
+# router's 0.57 um
+set gcell_factor 2
+set gcell_grid [$block getGCellGrid]
+set grid_x [$gcell_grid getGridX]
+set grid_y [$gcell_grid getGridY]
+set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+if {$step_x != 570 || $step_y != 570} {
+  error "eco route: the global grid steps are $step_x and $step_y dbu, not the global router's 570"
+}
+$gcell_grid resetGrid
+$gcell_grid addGridPatternX [lindex $grid_x 0] \
+  [expr {int(ceil([llength $grid_x] / double($gcell_factor)))}] [expr {$step_x * $gcell_factor}]
+$gcell_grid addGridPatternY [lindex $grid_y 0] \
+  [expr {int(ceil([llength $grid_y] / double($gcell_factor)))}] [expr {$step_y * $gcell_factor}]
 
 # The router can stop on a pin without an access point (DRT-1231). The nets of the cell that the message names
 # then lose their wires too, and the router runs again, three times at most.
