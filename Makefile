@@ -411,18 +411,30 @@ power-report:
 # Sign-off
 # ==============================================================================
 
-# Every result from the committed files to GDS, the hand-off views, the full
-# sign-off run, the own checks and the views' read-back. Hours long, so
-# outside CI. The run's figures go to runs/signoff.csv.
+# Every result from the committed files to GDS, then side by side: the full
+# sign-off run on SIGNOFF_CORES threads, and on SIDE_CORES each the hand-off
+# views with their read-back and the own checks. In run 26 the three ran one
+# after another (sign-off alone 12,965 s, the own checks 3,956 s). Hours
+# long, so outside CI. The run's figures go to runs/signoff.csv.
+SIGNOFF_CORES ?= $(NUM_CORES)
+SIDE_CORES    ?= 2
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_RUN   ?= full
+
 .PHONY: signoff
 signoff: $(GDS)
-	$(MAKE) --no-print-directory views
+	mkdir -p $(BUILD)/logs
 	status=0; SECONDS=0; \
-	signoff run signoff/nsu.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/full \
+	( $(MAKE) --no-print-directory views NUM_CORES=$(SIDE_CORES) && \
+	  $(MAKE) --no-print-directory views-check ) > $(BUILD)/logs/signoff_views.log 2>&1 & views=$$!; \
+	$(MAKE) --no-print-directory checks NUM_CORES=$(SIDE_CORES) > $(BUILD)/logs/signoff_checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/nsu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_RUN) \
 	  2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
 	echo "time: signoff $$SECONDS s"; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory views-check || status=1; \
+	wait $$views || { echo "signoff: the views or their read-back failed, $(BUILD)/logs/signoff_views.log"; status=1; }; \
+	wait $$checks || { echo "signoff: an own check failed, $(BUILD)/logs/signoff_checks.log"; status=1; }; \
+	grep -h "^time: views\|^CHECK" $(BUILD)/logs/signoff_views.log $(BUILD)/logs/signoff_checks.log || status=1; \
+	echo "time: signoff, views and checks $$SECONDS s"; \
 	exit $$status
 
 # ==============================================================================
