@@ -110,6 +110,8 @@ Run  Netlist                   Stage           WNS (ps)    TNS (ns)  Hold   Over
 30   run 29's global route     detailed route  -48.99 (o)  -2.47     -6.10            0    32,287 um2  README.rst
 30   run 29's global route     timing ECO      +4.51 (j)   0         +5.03                 32,293 um2  README.rst
 30   run 29's global route     ECO routing     (p)                                                     README.rst
+31   run 30's detailed route   timing ECO      +4.51 (j)   0         +5.03                 32,293 um2  README.rst
+31   run 30's detailed route   ECO routing     (q)                                                     README.rst
 ===  ========================  ==============  ==========  ========  =====  ========  ===  ==========  ======================
 
 (n) Run 29's detailed route on a global grid twice as coarse was still
@@ -121,6 +123,10 @@ session. (p) The ECO's routing of the 3,603 nets without wires was stopped
 twice, on the fine grid for its memory and on the coarse grid for its
 violations (section 3), so run 30 has no database after the first ECO
 round.
+
+(q) Run 31's ECO routing of the changed nets alone, with every other wire
+kept, stopped in its third iteration on a pin without an access point; the
+stage then routed every net again (section 3).
 
 Figures marked (a) were timed on the netlist with no placement, so wires
 carry no load.
@@ -314,10 +320,55 @@ the ECO's routing session (``flow/eco_route.tcl``), which did not end:
   violations at 30%, with 26.7 GB at 20%. The guides of the untouched
   nets are therefore not their cause.
 
-The ECO rounds therefore need a routing step whose memory does not grow
-with the whole die: the touched nets alone, or a global route of the
-ECO that keeps the grid of the first route. Until then run 30 has no
-final database, no GDS and no sign-off run.
+Run 31 found the cause of those violations. The router's own check
+(``drt::check_drc -box``) over 168 to 182 um by 148 to 185 um, around
+``u_final.u_macro``, found no violation on run 30's routed database and
+8,317 on its ECO database (3,313 shorts between signal nets on M2 to M7,
+2,958 rect-only, 1,326 minimum-area and 720 spacing and enclosure
+markers), although the nets there had kept their pins. The ECO session
+had extracted the routed wires and then written its database, and the
+extraction rewrites the wires it reads: in a session that loaded run 30's
+routed database and ran ``extract_parasitics`` alone (145 s, 3 threads),
+net ``_164820_`` went from 19 shapes to 20 and net ``net42399`` from 17
+to 18, with an M2 segment gone, the same change as in the ECO database.
+
+The ECO stage now reads a SPEF written by a session of its own
+(``flow/extract.tcl``, commit beac474), which writes no database. Run 31
+ran it in a separate build folder over run 30's stages (``make
+.../5_3_eco_repair.odb`` with ``BUILD`` set there, 3 threads): the
+extraction took 199 s and the repair 2,444 s and repeated run 30's
+figures exactly (-48.99 ps and -6.10 ps before, +4.51 ps and +5.03 ps
+after, 1,372 cells resized, 47 hold buffers, 3,603 nets without wires).
+The router's check over the same box then found no violation, and 27
+minor ones around ``u_running.u_macro`` (end-of-line, spacing and corner
+markers beside the new straps). The ECO's router (12 threads), which kept
+every untouched wire:
+
+===========================  ==========  ==========  =========
+Step                         Time        Violations  Peak
+===========================  ==========  ==========  =========
+pin access                   13 min 36               2.4 GB
+iteration 0                  24 min 32   3,295       30.4 GB
+iteration 1                  28 min 2    942         31.7 GB
+iteration 2                  stopped
+===========================  ==========  ==========  =========
+
+At the start of its third iteration it stopped on ``[ERROR DRT-1231] Pin
+u_merge.row_open\[20\]$_SDFFE_PN0P_/SI does not have access point``,
+about 70 minutes in. The ECO had not touched that cell or its nets, and
+the database gives the pin an access point. The stage's retry, which takes
+the wires off the named cell's nets and routes again, did not run: the
+router's error reaches the script as ``DRT-1231`` alone, without the pin's
+name, and the script stopped on that. A retry costs the pin access and
+the first two iterations again, about an hour, with no bound on how many
+such pins follow, so the stage now routes every signal net again from its
+guide on the coarse grid (commit 6c26930), as run 25 did on the fine grid.
+Run 31 started it on the kept build folder after copying the separate
+folder's ECO database, SPEF and stamp there (``make eco NUM_CORES=12``
+then rebuilt the routing stage alone). A first start of the same routing
+before the cause was found (at 12 threads beside the separate ECO run)
+had left 38,309 violations after its first iteration, against run 30's
+38,338, and was stopped in its second.
 
 The stages rerun on a change of their inputs' content. A fresh clone of
 commit 270802f over a kept build folder holding run 28's stages through the
