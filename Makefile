@@ -415,7 +415,9 @@ power-report:
 # sign-off run on SIGNOFF_CORES threads, and on SIDE_CORES each the hand-off
 # views with their read-back and the own checks. In run 26 the three ran one
 # after another (sign-off alone 12,965 s, the own checks 3,956 s). Hours
-# long, so outside CI. The run's figures go to runs/signoff.csv.
+# long, so outside CI. The run's figures go to runs/signoff.csv. The recipe
+# calls $(MAKE), so 'make -n signoff' runs it: in run 31 it ran the sign-off
+# and rewrote runs/signoff.csv.
 SIGNOFF_CORES ?= $(NUM_CORES)
 SIDE_CORES    ?= 2
 SIGNOFF_FLAGS ?= --record

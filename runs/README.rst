@@ -370,6 +370,11 @@ before the cause was found (at 12 threads beside the separate ECO run)
 had left 38,309 violations after its first iteration, against run 30's
 38,338, and was stopped in its second.
 
+The routing of every net (``make eco NUM_CORES=12``, started beside
+sign-off's ``clocks`` check at 3 threads) left 38,309 violations after its
+first iteration, and had 4,896 at 50% of its second 2 h 15 min after its
+start, when this record was written; its end is not recorded here.
+
 The stages rerun on a change of their inputs' content. A fresh clone of
 commit 270802f over a kept build folder holding run 28's stages through the
 register copies rebuilt nothing (``make replicate`` took 0.19 s). A one-line

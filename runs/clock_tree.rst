@@ -281,3 +281,34 @@ Worst port register at FF          not taken             23.5 ps
 Tree and hold buffers, delay       4,794, 8,323, 100     4,794, 8,323, 100
 buffers in the clock report
 =================================  ====================  ====================
+
+9 Run 31: sign-off's clocks check on the routed tree
+=====================================================
+
+Sign-off's own ``clocks`` check was run on run 30's routed database before
+any ECO round (``signoff run signoff/nsu.toml --only clocks -D
+flow=FOLDER -j 3``, with ``6_final.odb`` in that folder a link to
+``5_2_route.odb``; 5,790 s beside the ECO's routing). It extracts its own
+parasitics. Eight of its ten items passed:
+
+=========================  ==========  =============================================
+Item                       Figure      Worst pin
+=========================  ==========  =============================================
+port skew, func, SS        29.4 ps     ``u_apply.gb_read_en_copy2``, 473.0 ps against
+                                       a mean of 443.6 ps; 0 of 589 over 45.45 ps
+port skew, func, TT        25.4 ps     ``u_apply.stat_read_en``; 0 of 589 over
+port skew, func, FF        23.7 ps     ``u_apply.stat_read_en``; 0 of 589 over
+port skew, shift, SS       29.4 ps     as in func, against 500 ps
+clock tree, both modes     pass        22,258 clock pins
+clock slew, func and       97.7 ps     ``u_apply.g_lane[2].u_lane.gamma_saved[10]``
+shift, TT (fail)                       pin CLK, against 60 ps; 1 of 22,252 pins over
+=========================  ==========  =============================================
+
+The port skew that failed run 26 now passes at every corner. The one miss
+is a leaf net of the tree, ``clknet_4_5_0_u_apply.g_gate[1].u_gate.gated_clk_regs``:
+its BUFx12 at (232.0, 81.0) um drives 8 registers spread over 50 by 69 um,
+down to (231.5, 13.0) um beside the SRAM columns, through 150 um of routed
+wire (31 segments, read from the routed database). The ECO rounds do not
+edit the tree (specification section 6.1), so the final database would
+carry the same net; the fix is a buffer for the far registers of that net,
+which needs the ECO's routing again. It was not made in this session.
