@@ -312,3 +312,9 @@ wire (31 segments, read from the routed database). The ECO rounds do not
 edit the tree (specification section 6.1), so the final database would
 carry the same net; the fix is a buffer for the far registers of that net,
 which needs the ECO's routing again. It was not made in this session.
+
+The project's own timing of the same database with the ECO stage's SPEF
+(slow corner, ``get_property slew_max`` on all 22,382 clock pins, a script
+outside the flow) gives that pin 103.7 ps at SS; the next are 51.8 ps
+(``u_apply.g_lane[1].u_lane.mode_element[0]``) and 46.5 ps, so the miss is
+this one net's far register, not the tree at large.
