@@ -9,8 +9,9 @@ Writes NAME_res.hex, NAME_spd.hex and NAME_rst.hex for each case (all cases
 by default) into tests/cases/. The bench loads them with $readmemh.
 
 Every file holds one entry a line. The top four bits of an entry are its
-opcode: 1 a beat (or a reset), 2 a wait, 3 the end of the stream. A wait
-holds back the next beat of its stream until an event has happened.
+opcode: 1 a beat (or a reset), 2 a wait, 3 the end of the stream, 4 another
+operand beat that the read just before it may return. A wait holds back the
+next beat of its stream until an event has happened.
 
     wait            [49:48] source (0 result beat, 1 read beat, 2 reset)
                     [47:32] index of the beat or reset, [31:0] cycles
@@ -19,6 +20,8 @@ holds back the next beat of its stream until an event has happened.
     read beat       [411:408] gap, [407] exact, [406] measured, [405] zero
     (416 bits)      also accepted, [402:396] row, [395:384] column,
                     [383:128] data, [127:0] expected operand beat
+    other operand   [127:0] operand beat of the word before a gamma or
+    (416 bits)      beta beat that the read is timed against
     reset (64 bits) [31:0] cycles that rst_n is held low
     end of resets   [31:0] idle cycles after the drain
 
@@ -32,7 +35,12 @@ as the specification states it and no stall of res_ready. Then every read is
 placed against each event that can change what it returns: the closing
 segment of its row (section 3.5 of the specification), a gamma or beta beat
 of its address, and each reset. A read that can see either outcome is an
-error. Waits are added so that a stall of the result stream can delay but
+error. The exception is a read timed against a gamma or beta beat. Its word
+is stored four edges after that beat at the latest (section 5.1), so the
+read may return the old word or the new one up to three edges after the
+beat and must return the new one from then on. A gamma or beta beat marked
+as a rewrite stores the word that its SRAM already holds, so it is no
+event. Waits are added so that a stall of the result stream can delay but
 never reorder these pairs, and the model is replayed in schedule order to
 give each expected operand.
 
@@ -54,7 +62,7 @@ HERE = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE))
 
 import nsu_numerics as nm
-from nsu_model import NsuModel
+from nsu_model import NsuModel, SRAM_NAMES
 
 # =============================================================================
 # Constants
@@ -64,6 +72,7 @@ POWER_UP = 20
 COMPLETION_BOUND = 96
 HOLD_MARGIN_BOUND = 300
 TABLE_BOUND = 32
+TABLE_SETTLE = 4
 STALL_LIMIT = 4000
 
 KIND_DATA = 0
@@ -76,6 +85,7 @@ KIND_BETA = 5
 OP_ENTRY = 1
 OP_WAIT = 2
 OP_END = 3
+OP_OTHER = 4
 
 RESULT = 0
 READ = 1
@@ -137,7 +147,7 @@ def table_values(rng, count, mean, deviation):
 # =============================================================================
 
 class Beat:
-    def __init__(self, kind, row, col, data, gap, exact, measure, waits):
+    def __init__(self, kind, row, col, data, gap, exact, measure, waits, rewrite=False):
         self.kind = kind
         self.row = row
         self.col = col
@@ -146,10 +156,11 @@ class Beat:
         self.exact = exact
         self.measure = measure
         self.waits = list(waits)
+        self.rewrite = rewrite
 
 
 class Read:
-    def __init__(self, row, col, values, gap, exact, measure, waits, free=False):
+    def __init__(self, row, col, values, gap, exact, measure, waits, free=False, against=None):
         self.row = row
         self.col = col
         self.values = list(values)
@@ -158,8 +169,10 @@ class Read:
         self.measure = measure
         self.waits = list(waits)
         self.free = free
+        self.against = against
         self.maybe_zero = False
         self.expected = None
+        self.other = None
 
 
 class Reset:
@@ -179,14 +192,14 @@ class Case:
         self.resets = []
 
     # Result stream
-    def beat(self, kind, row, col, data, gap=1, exact=False, measure=False, waits=()):
+    def beat(self, kind, row, col, data, gap=1, exact=False, measure=False, waits=(), rewrite=False):
         waits = list(waits)
         if gap > 15:
             if not self.results:
                 raise ScheduleError("a long gap needs a previous beat")
             waits.append((RESULT, len(self.results) - 1, gap))
             gap = 1
-        self.results.append(Beat(kind, row & 0x7F, col & 0xFFF, data, gap, exact, measure, waits))
+        self.results.append(Beat(kind, row & 0x7F, col & 0xFFF, data, gap, exact, measure, waits, rewrite))
         return len(self.results) - 1
 
     def data(self, row, col, values, **options):
@@ -239,14 +252,14 @@ class Case:
         return last
 
     # Read stream
-    def read(self, row, col, values, gap=2, exact=False, measure=False, waits=(), free=False):
+    def read(self, row, col, values, gap=2, exact=False, measure=False, waits=(), free=False, against=None):
         waits = list(waits)
         if gap > 15:
             if not self.reads:
                 raise ScheduleError("a long gap needs a previous read")
             waits.append((READ, len(self.reads) - 1, gap))
             gap = 2
-        self.reads.append(Read(row & 0x7F, col & 0xFFF, values, gap, exact, measure, waits, free))
+        self.reads.append(Read(row & 0x7F, col & 0xFFF, values, gap, exact, measure, waits, free, against))
         return len(self.reads) - 1
 
     # Resets
@@ -415,7 +428,7 @@ def pass1_events(case, timing):
         if beat.kind == KIND_LENGTH:
             if 1 <= beat.data & 0x1FFF <= 4096:
                 length = beat.data & 0x1FFF
-        elif beat.kind in (KIND_GAMMA, KIND_BETA):
+        elif beat.kind in (KIND_GAMMA, KIND_BETA) and not beat.rewrite:
             events.tables.setdefault(beat.col >> 4, []).append((edge, index))
         elif beat.kind == KIND_DATA:
             quarter = (beat.col >> 2) & 3
@@ -458,6 +471,11 @@ def order_waits(case, timing, events):
         hazards += [(event, TABLE_BOUND, False) for event in events.tables.get(read.col >> 4, [])]
         latest = {}
         for (event_edge, beat), bound, cleared_by_reset in hazards:
+            if beat == read.against:
+                if event_edge >= edge:
+                    raise ScheduleError(f"{case.name}: read {read_index} at {edge} is not after "
+                                        f"result beat {beat}, which it is timed against")
+                continue
             if event_edge >= edge:
                 continue
             if cleared_by_reset and reset_between(timing, event_edge, edge):
@@ -557,6 +575,8 @@ def replay(case, timing, events, store=True):
     # The SRAMs start with unknown contents, so a valid row may be read only
     # where all four words of its address have been written.
     written = set()
+    against = {read.against for read in case.reads if read.against is not None}
+    before = {}
     for edge, kind, index in order:
         if kind == 0:
             read = case.reads[index]
@@ -565,16 +585,42 @@ def replay(case, timing, events, store=True):
                 raise ScheduleError(f"{case.name}: read {index} of row {read.row} at address {address} "
                                     "before its gamma and beta words were written")
             value = model.read_beat(read.row, read.col, pack(read.values))
-            expected.append((index, value))
+
+            # operand with the old word, up to three edges after the beat
+            other = None
+            if read.against is not None:
+                if read.against not in before:
+                    raise ScheduleError(f"{case.name}: read {index} at {edge} is not after result beat "
+                                        f"{read.against}, which it is timed against")
+                if edge - timing.result_accept[read.against] < TABLE_SETTLE:
+                    name, word_address, word = before[read.against]
+                    stored = model.sram[name][word_address]
+                    model.sram[name][word_address] = word
+                    other = model.read_beat(read.row, read.col, pack(read.values))
+                    model.sram[name][word_address] = stored
+                    if other == value:
+                        other = None
+            expected.append((index, (value, other)))
             if store:
                 read.expected = value
+                read.other = other
         elif kind == 1:
             model.reset()
         elif index not in events.at_reset:
             beat = case.results[index]
             if beat.kind in (KIND_GAMMA, KIND_BETA):
-                written.add((2 * (beat.kind - KIND_GAMMA) + ((beat.col >> 3) & 1), beat.col >> 4))
-            model.result_beat(beat.kind, beat.row, beat.col, beat.data)
+                sram = 2 * (beat.kind - KIND_GAMMA) + ((beat.col >> 3) & 1)
+                name, word_address = SRAM_NAMES[sram], beat.col >> 4
+                word = model.sram[name][word_address]
+                if index in against:
+                    before[index] = (name, word_address, word)
+                model.result_beat(beat.kind, beat.row, beat.col, beat.data)
+                if beat.rewrite and ((sram, word_address) not in written or model.sram[name][word_address] != word):
+                    raise ScheduleError(f"{case.name}: result beat {index} is marked as a rewrite "
+                                        "but changes its word")
+                written.add((sram, word_address))
+            else:
+                model.result_beat(beat.kind, beat.row, beat.col, beat.data)
     return dict(expected)
 
 
@@ -618,6 +664,8 @@ def write_case(case, directory, timing):
                 | (int(read.measure) << 406) | (int(read.maybe_zero) << 405) | (read.row << 396)
                 | (read.col << 384) | (pack(read.values) << 128) | read.expected)
         lines.append(f"{word:0104x}")
+        if read.other is not None:
+            lines.append(f"{(OP_OTHER << 412) | read.other:0104x}")
     lines.append(f"{OP_END << 412:0104x}")
     (directory / f"{case.name}_spd.hex").write_text("\n".join(lines) + "\n")
 
@@ -670,6 +718,8 @@ def check_stalls(case, patterns, seed):
             hazards = [(event, case.bound, True) for event in events.closes.get(read.row, [])]
             hazards += [(event, TABLE_BOUND, False) for event in events.tables.get(read.col >> 4, [])]
             for (event_edge, beat), bound, cleared_by_reset in hazards:
+                if beat == read.against:
+                    continue
                 if event_edge >= edge or (cleared_by_reset and reset_between(timing, event_edge, edge)):
                     continue
                 if edge - event_edge < bound:
@@ -680,8 +730,11 @@ def check_stalls(case, patterns, seed):
             if not (beat.kind == KIND_DATA and (beat.col >> 2) & 3) and beat.kind not in (6, 7):
                 raise ScheduleError(f"{case.name}: stall pattern {pattern} puts result beat {index} on a reset")
         expected = replay(case, timing, events, store=False)
-        for index, value in expected.items():
+        for index, (value, other) in expected.items():
             read = case.reads[index]
+            if other != read.other:
+                raise ScheduleError(f"{case.name}: stall pattern {pattern} moves read {index} "
+                                    "against the gamma or beta beat that it is timed against")
             if value != read.expected and not (read.maybe_zero and value == 0):
                 raise ScheduleError(f"{case.name}: stall pattern {pattern} changes read {index} "
                                     f"(row {read.row} col {read.col}) at {timing.read_accept[index]}")
@@ -1594,6 +1647,36 @@ def case_reset_gamma_beta():
     return case
 
 
+def case_gamma_beta_merge_hold():
+    case = Case("gamma_beta_merge_hold", 115, bound=COMPLETION_BOUND)
+    rng = case.rng
+    one = bf16(1.0)
+
+    # gamma 1 and beta 0 at address 2, then row 9 with mean 0 and scale about 1
+    case.load_tables(32, 16, [one] * 16, [0] * 16, **FIRST)
+    case.length(16)
+    close = case.segment(9, 0, [bf16(-1.0), one] * 8)
+    case.length(4096)
+
+    # Segments of row 20 back to back, so that the merge holds each one and
+    # the queue behind it fills. A lower gamma half of address 2 follows the
+    # first beat of the next segment, then its upper half as it is stored.
+    first = dict(waits=[(RESULT, close, COMPLETION_BOUND)])
+    for start in range(0, 176, 16):
+        case.segment(20, start, gaussian_row(rng, 16), **first)
+        first = {}
+    case.data(20, 176, gaussian_row(rng, 4))
+    loaded = case.gamma(34, [bf16(2.0)] * 4)
+    case.gamma(38, [one] * 4, rewrite=True)
+
+    # reads of address 2 at full rate from two edges after the lower half,
+    # so that one falls on the fourth edge
+    for index in range(100):
+        case.read(9, 32, [one] * 16, exact=True, against=loaded,
+                  waits=[(RESULT, loaded, 2)] if index == 0 else [])
+    return case
+
+
 def boundary_distance(total):
     """FP32 ulps from the exact 1/total to the nearest BF16 rounding midpoint"""
     kind, sign, significand, exponent = nm.decode(total, nm.FP32_MANTISSA)
@@ -2188,6 +2271,7 @@ CASES = {
     "reset_idle": case_reset_idle,
     "reset_segment": case_reset_segment,
     "reset_gamma_beta": case_reset_gamma_beta,
+    "gamma_beta_merge_hold": case_gamma_beta_merge_hold,
     "numerics": case_numerics,
     "workload": case_workload,
     "random": case_random,

@@ -85,76 +85,92 @@ module nsu_ingress
   assign flush = reset & (&reset_history);
 
   // ===========================================================================
-  // Skid buffer
+  // Skid buffers
   // ===========================================================================
 
-  // Four entries cover the beats in flight while the registered ready falls
+  // Table beats wait apart from data beats and configuration packets, so
+  // that a merge hold on a data beat never delays a gamma or beta write.
+  // Each buffer keeps its own order. Four entries cover the beats in flight
+  // while the registered ready falls, since ready counts both buffers.
   localparam int BUFFER_DEPTH = 4;
+  localparam int TABLE        = 0;
+  localparam int STREAM       = 1;
 
-  logic [2:0]    buffer_kind [BUFFER_DEPTH];
-  logic [6:0]    buffer_row  [BUFFER_DEPTH];
-  logic [11:0]   buffer_col  [BUFFER_DEPTH];
-  logic [63:0]   buffer_data [BUFFER_DEPTH];
-  logic [1:0]    buffer_write_pointer;
-  logic [1:0]    buffer_read_pointer;
-  logic [2:0]    buffer_count;
-  logic          buffer_empty;
-  logic          buffer_push;
-  logic          buffer_pop;
+  logic          capture_is_table;
 
-  // Head of the stream
-  logic          head_valid;
-  logic [2:0]    head_kind;
-  logic [6:0]    head_row;
-  logic [11:0]   head_col;
-  logic [63:0]   head_data;
-  logic          head_taken;
-  logic          head_allowed;
+  assign capture_is_table = (capture_kind == KIND_GAMMA) | (capture_kind == KIND_BETA);
 
-  assign buffer_empty = (buffer_count == 3'd0);
+  // Heads of the two buffers
+  logic          head_valid   [2];
+  logic [2:0]    head_kind    [2];
+  logic [6:0]    head_row     [2];
+  logic [11:0]   head_col     [2];
+  logic [63:0]   head_data    [2];
+  logic          head_allowed [2];
+  logic          head_taken   [2];
+  logic [2:0]    buffer_count [2];
 
-  // The beat captured at the first reset edge is dropped here
-  assign head_valid = ~buffer_empty | (capture_valid & ~reset);
-  assign head_kind  = buffer_empty ? capture_kind : buffer_kind[buffer_read_pointer];
-  assign head_row   = buffer_empty ? capture_row  : buffer_row[buffer_read_pointer];
-  assign head_col   = buffer_empty ? capture_col  : buffer_col[buffer_read_pointer];
-  assign head_data  = buffer_empty ? capture_data : buffer_data[buffer_read_pointer];
+  for (genvar queue = 0; queue < 2; queue++) begin : g_skid
+    logic [2:0]    entry_kind [BUFFER_DEPTH];
+    logic [6:0]    entry_row  [BUFFER_DEPTH];
+    logic [11:0]   entry_col  [BUFFER_DEPTH];
+    logic [63:0]   entry_data [BUFFER_DEPTH];
+    logic [1:0]    write_pointer;
+    logic [1:0]    read_pointer;
+    logic [2:0]    count;
+    logic          empty;
+    logic          arrive;
+    logic          push;
+    logic          pop;
 
-  assign head_taken  = head_valid & head_allowed;
-  assign buffer_pop  = ~buffer_empty & head_taken;
-  assign buffer_push = capture_valid & ~reset & ~(buffer_empty & head_taken);
+    assign buffer_count[queue] = count;
+    assign empty               = (count == 3'd0);
 
-  always_ff @(posedge clk) begin
-    if (flush) begin
-      buffer_write_pointer <= 2'd0;
-      buffer_read_pointer  <= 2'd0;
-      buffer_count         <= 3'd0;
-    end
-    else begin
-      if (buffer_push) begin
-        buffer_write_pointer <= buffer_write_pointer + 2'd1;
-      end
+    // The beat captured at the first reset edge is dropped here
+    assign arrive = capture_valid & ~reset & (capture_is_table == (queue == TABLE));
 
-      if (buffer_pop) begin
-        buffer_read_pointer <= buffer_read_pointer + 2'd1;
-      end
+    assign head_valid[queue] = ~empty | arrive;
+    assign head_kind[queue]  = empty ? capture_kind : entry_kind[read_pointer];
+    assign head_row[queue]   = empty ? capture_row  : entry_row[read_pointer];
+    assign head_col[queue]   = empty ? capture_col  : entry_col[read_pointer];
+    assign head_data[queue]  = empty ? capture_data : entry_data[read_pointer];
 
-      if (buffer_push & ~buffer_pop) begin
-        buffer_count <= buffer_count + 3'd1;
-      end
-      else if (buffer_pop & ~buffer_push) begin
-        buffer_count <= buffer_count - 3'd1;
-      end
-    end
-  end
+    assign head_taken[queue] = head_valid[queue] & head_allowed[queue];
+    assign pop               = ~empty & head_taken[queue];
+    assign push              = arrive & ~(empty & head_taken[queue]);
 
-  for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : g_buffer
     always_ff @(posedge clk) begin
-      if (buffer_push && (buffer_write_pointer == 2'(entry))) begin
-        buffer_kind[entry] <= capture_kind;
-        buffer_row[entry]  <= capture_row;
-        buffer_col[entry]  <= capture_col;
-        buffer_data[entry] <= capture_data;
+      if (flush) begin
+        write_pointer <= 2'd0;
+        read_pointer  <= 2'd0;
+        count         <= 3'd0;
+      end
+      else begin
+        if (push) begin
+          write_pointer <= write_pointer + 2'd1;
+        end
+
+        if (pop) begin
+          read_pointer <= read_pointer + 2'd1;
+        end
+
+        if (push & ~pop) begin
+          count <= count + 3'd1;
+        end
+        else if (pop & ~push) begin
+          count <= count - 3'd1;
+        end
+      end
+    end
+
+    for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : g_entry
+      always_ff @(posedge clk) begin
+        if (push && (write_pointer == 2'(entry))) begin
+          entry_kind[entry] <= capture_kind;
+          entry_row[entry]  <= capture_row;
+          entry_col[entry]  <= capture_col;
+          entry_data[entry] <= capture_data;
+        end
       end
     end
   end
@@ -163,11 +179,13 @@ module nsu_ingress
   // Ready
   // ===========================================================================
 
-  // Ready falls with a second waiting beat, which leaves room for the two
-  // beats that can still arrive after the decision.
-  logic ready_next;
+  // Ready falls with a second waiting beat in either buffer, which leaves
+  // room for the two beats that can still arrive after the decision.
+  logic [3:0]    waiting_count;
+  logic          ready_next;
 
-  assign ready_next = ~pass1_hold & (buffer_count <= 3'd1);
+  assign waiting_count = 4'(buffer_count[TABLE]) + 4'(buffer_count[STREAM]);
+  assign ready_next    = ~pass1_hold & (waiting_count <= 4'd1);
 
   always_ff @(posedge clk) begin
     res_ready <= rst_n & ready_next;
@@ -181,36 +199,25 @@ module nsu_ingress
   logic          head_is_mode;
   logic          head_is_length;
   logic          head_is_epsilon;
-  logic          head_is_table;
   logic [1:0]    head_sram;
   logic [7:0]    head_address;
   logic          head_upper;
   logic [3:0]    queue_room;
 
-  assign head_is_data    = (head_kind == KIND_DATA);
-  assign head_is_mode    = (head_kind == KIND_MODE);
-  assign head_is_length  = (head_kind == KIND_LENGTH);
-  assign head_is_epsilon = (head_kind == KIND_EPSILON);
-  assign head_is_table   = (head_kind == KIND_GAMMA) | (head_kind == KIND_BETA);
+  assign head_is_data    = (head_kind[STREAM] == KIND_DATA);
+  assign head_is_mode    = (head_kind[STREAM] == KIND_MODE);
+  assign head_is_length  = (head_kind[STREAM] == KIND_LENGTH);
+  assign head_is_epsilon = (head_kind[STREAM] == KIND_EPSILON);
 
   // SRAM select, word address and half of a gamma or beta beat
-  assign head_sram    = {head_kind == KIND_BETA, head_col[3]};
-  assign head_address = head_col[11:4];
-  assign head_upper   = head_col[2];
+  assign head_sram    = {head_kind[TABLE] == KIND_BETA, head_col[TABLE][3]};
+  assign head_address = head_col[TABLE][11:4];
+  assign head_upper   = head_col[TABLE][2];
 
-  // Data beats wait for the merge, table beats for their write queue, and
-  // during reset every beat but a table beat is dropped at once.
-  always_comb begin
-    if (head_is_data) begin
-      head_allowed = reset | ~pass1_hold;
-    end
-    else if (head_is_table) begin
-      head_allowed = queue_room[head_sram];
-    end
-    else begin
-      head_allowed = 1'b1;
-    end
-  end
+  // Data beats wait for the merge and table beats for their write queue.
+  // During reset every beat but a table beat is dropped at once.
+  assign head_allowed[STREAM] = ~head_is_data | reset | ~pass1_hold;
+  assign head_allowed[TABLE]  = queue_room[head_sram];
 
   // ===========================================================================
   // Data beats to reduction
@@ -218,7 +225,7 @@ module nsu_ingress
 
   logic beat_load;
 
-  assign beat_load = head_taken & head_is_data & ~reset;
+  assign beat_load = head_taken[STREAM] & head_is_data & ~reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -231,9 +238,9 @@ module nsu_ingress
 
   always_ff @(posedge clk) begin
     if (beat_load) begin
-      beat_row  <= head_row;
-      beat_col  <= head_col;
-      beat_data <= head_data;
+      beat_row  <= head_row[STREAM];
+      beat_col  <= head_col[STREAM];
+      beat_data <= head_data[STREAM];
     end
   end
 
@@ -244,8 +251,8 @@ module nsu_ingress
   logic          config_load;
   logic          length_in_range;
 
-  assign config_load     = head_taken & ~reset;
-  assign length_in_range = (head_data[12:0] != 13'd0) & (head_data[12:0] <= 13'(COLUMNS));
+  assign config_load     = head_taken[STREAM] & ~reset;
+  assign length_in_range = (head_data[STREAM][12:0] != 13'd0) & (head_data[STREAM][12:0] <= 13'(COLUMNS));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -255,15 +262,15 @@ module nsu_ingress
     end
     else if (config_load) begin
       if (head_is_mode) begin
-        beat_mode <= head_data[0];
+        beat_mode <= head_data[STREAM][0];
       end
 
       if (head_is_length & length_in_range) begin
-        beat_length <= head_data[12:0];
+        beat_length <= head_data[STREAM][12:0];
       end
 
       if (head_is_epsilon) begin
-        beat_epsilon <= head_data[31:0];
+        beat_epsilon <= head_data[STREAM][31:0];
       end
     end
   end
@@ -292,14 +299,14 @@ module nsu_ingress
 
     assign queue_room[sram] = ~older_pending;
 
-    assign push       = head_taken & head_is_table & (head_sram == 2'(sram));
+    assign push       = head_taken[TABLE] & (head_sram == 2'(sram));
     assign pop        = kept_pending & ~gb_read_slot;
     assign move_older = push & kept_pending & ~pop;
 
     // Merge with the kept word of the same address
     assign same_address = kept_valid & (kept_address == head_address);
     assign partner      = same_address ? (head_upper ? kept_word[63:0] : kept_word[127:64]) : 64'd0;
-    assign word         = head_upper ? {head_data, partner} : {partner, head_data};
+    assign word         = head_upper ? {head_data[TABLE], partner} : {partner, head_data[TABLE]};
 
     always_ff @(posedge clk) begin
       if (flush) begin

@@ -25,6 +25,7 @@ module nsu_tb;
   localparam logic [3:0] OP_ENTRY = 4'd1;
   localparam logic [3:0] OP_WAIT  = 4'd2;
   localparam logic [3:0] OP_END   = 4'd3;
+  localparam logic [3:0] OP_OTHER = 4'd4;
 
   // Wait sources
   localparam logic [1:0] SOURCE_RESULT = 2'd0;
@@ -133,6 +134,7 @@ module nsu_tb;
     run_cases.push_back(test_name);
     if (test_name == "gamma_beta") begin
       run_cases.push_back("reset_gamma_beta");
+      run_cases.push_back("gamma_beta_merge_hold");
     end
     if (test_name == "config") begin
       run_cases.push_back("mixed_rows");
@@ -386,7 +388,10 @@ module nsu_tb;
     int head;
     int entry_index;
     logic [415:0] read_word;
+    logic [415:0] other_word;
     logic [127:0] expected;
+    bit           other_valid;
+    string        also;
     int bound;
     int wait_reset;
     int wait_cycles;
@@ -481,6 +486,9 @@ module nsu_tb;
         end
         read_beats++;
         read_pointer++;
+        if (read_memory[read_pointer][415:412] == OP_OTHER) begin
+          read_pointer++;
+        end
         read_presenting = 1'b0;
         last_progress = cycle;
       end
@@ -494,7 +502,9 @@ module nsu_tb;
       head = operand_count;
       if (head < read_beats && read_accept[head] + LATENCY == cycle) begin
         read_word = read_memory[read_entry[head]];
+        other_word = read_memory[read_entry[head] + 1];
         expected = read_word[127:0];
+        other_valid = other_word[415:412] == OP_OTHER;
         if (opd_valid !== 1'b1) begin
           fail($sformatf("read beat %0d (row %0d col %0d) accepted at %0d: no opd_valid after %0d cycles",
                          head, read_word[402:396], read_word[395:384], read_accept[head], LATENCY));
@@ -504,10 +514,17 @@ module nsu_tb;
             fail($sformatf("operand %0d tags row %0d col %0d, expected row %0d col %0d",
                            head, opd_row, opd_col, read_word[402:396], read_word[395:384]));
           end
-          if (opd_data !== expected && !(read_word[405] && opd_data === '0)) begin
-            fail($sformatf("operand %0d row %0d col %0d data %h, expected %h%s",
-                           head, opd_row, opd_col, opd_data, expected,
-                           read_word[405] ? " or zero" : ""));
+          if (opd_data !== expected && !(read_word[405] && opd_data === '0)
+              && !(other_valid && opd_data === other_word[127:0])) begin
+            also = "";
+            if (read_word[405]) begin
+              also = " or zero";
+            end
+            if (other_valid) begin
+              also = {also, $sformatf(" or %h", other_word[127:0])};
+            end
+            fail($sformatf("operand %0d row %0d col %0d accepted at %0d: data %h, expected %h%s",
+                           head, opd_row, opd_col, read_accept[head], opd_data, expected, also));
           end
         end
         operand_count++;
