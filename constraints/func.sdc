@@ -13,8 +13,8 @@ set control_budget    455
 # Functional operation holds scan_en low, as the interface requires in its
 # section 1, and every bench run asserts it at each edge. It changes only
 # between the shift and the capture of a test, which run at the shift clock,
-# so its tree to the SE pins of every flop and clock gate is timed in the
-# shift mode.
+# so its paths to the SE pins of every flop and clock gate are timed in the
+# shift mode, where it is free.
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] nsu.sdc]

@@ -10,7 +10,8 @@ set scratchpad_budget 4000
 set operand_budget    4000
 set control_budget    4000
 
-# Shift holds scan_en high, which also opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to the SE pins of every flop and
+# clock gate are timed against the control budget. The functional paths are
+# timed at the shift clock as well.
 
 source [file join [file dirname [info script]] nsu.sdc]

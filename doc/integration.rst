@@ -260,10 +260,13 @@ The next engine's operand sequencer must keep the following rules.
   directly waits one cycle, and its latency counts from its acceptance.
 * Read a row's new statistics no earlier than 96 cycles after the last beat
   of the segment that closes the row has been accepted on the result
-  stream. Merge holds, which occur only when a segment of a row arrives
-  within 20 cycles of the row's previous segment, lengthen the bound by
-  their own length. At full rate, five or more rows interleaved segment by
-  segment never cause a hold.
+  stream. Merge holds occur only when a segment arrives within 20 cycles
+  of its row's previous segment, counted between the acceptances of their
+  last beats, or while segments still queue behind an earlier hold. Every
+  merge hold that comes before the closing segment in the stream, of any
+  row, lengthens the bound by its own length, at most 20 cycles. At full
+  rate, five or more rows interleaved segment by segment never cause a
+  hold.
 * Read only rows that have been finalized since the last reset, or expect
   zero operands.
 
@@ -278,7 +281,8 @@ apply from the next segment that starts. Gamma and beta may be loaded in
 any order as long as the two halves of each SRAM word follow each other
 without a beat for another address of the same SRAM between them.
 Outside reset, ``res_ready`` falls only when the queue behind a held
-segment or the ingress skid buffer for gamma and beta beats is full.
+segment cannot take another segment, or when two beats are waiting in the
+ingress skid buffer.
 
 9 Reset
 =======

@@ -24,7 +24,8 @@ An operand beat leaves exactly 14 cycles after its read beat was accepted.
 If the read beat is accepted at edge ``t``, the next engine samples
 ``opd_valid`` high with the beat's ``opd_row``, ``opd_col`` and ``opd_data``
 at edge ``t + 14``. While ``opd_valid`` is low the other operand outputs keep
-the values of the last operand beat.
+the values of the last operand beat, and are undefined before the first
+operand beat after power-up.
 
 ``scan_en`` must be held low in functional operation.
 

@@ -94,7 +94,8 @@ issues the read.
 -----------------------
 
 ``res_kind`` selects the meaning of a beat. Configuration packets ignore
-``res_row``. Kinds 6 and 7 are reserved and are accepted and ignored.
+``res_row`` and ``res_col``, and gamma and beta beats ignore ``res_row``.
+Kinds 6 and 7 are reserved and are accepted and ignored.
 
 =====  ===============  ================================================================
 Kind   Beat             Payload
@@ -115,11 +116,12 @@ After reset the mode is layer norm, the row length is 4096 and epsilon is
 --------------------------------
 
 A scratchpad beat holds 16 BF16 values, ``spd_data[16*j+15:16*j]`` being
-column ``spd_col + j``. ``spd_col[3:0]`` is ignored. The operand beat carries
-the row and column tags of its read beat and 16 FP8 E4M3 values,
-``opd_data[8*j+7:8*j]`` for element ``j``. While ``opd_valid`` is low,
-``opd_row``, ``opd_col`` and ``opd_data`` hold the values of the last operand
-beat.
+column ``spd_col + j``. ``spd_col[3:0]`` is ignored for addressing and
+returned unchanged in ``opd_col``. The operand beat carries the row and
+column tags of its read beat and 16 FP8 E4M3 values, ``opd_data[8*j+7:8*j]``
+for element ``j``. While ``opd_valid`` is low, ``opd_row``, ``opd_col`` and
+``opd_data`` hold the values of the last operand beat, and are undefined
+before the first operand beat after power-up.
 
 The sequencer presents at most one read beat every two cycles. ``spd_ready``
 is low in the cycle after each acceptance and while the block is in reset, and
@@ -189,8 +191,9 @@ In traffic without merge holds, a pass-2 beat of row ``r`` that is accepted 96
 or more cycles after the acceptance of the last beat of the segment that
 closes row ``r`` reads the new finalized record. A pass-2 beat accepted before
 that last beat reads the previous record. Between the two the outcome is
-either record. Every merge hold adds its own length to the bound. The
-integration notes give the sequencer's rule.
+either record. Every merge hold that comes before the closing segment in
+the stream, of any row, adds its own length, at most 20 cycles, to the
+bound. The integration notes give the sequencer's rule.
 
 4 Pass 2
 ========
@@ -272,8 +275,12 @@ at which the SRAM has no pass-2 read. Pass 2 reads each SRAM at most every
 second edge, so a write waits at most one cycle and ``spd_ready`` never falls
 for it. When a queue is full the next table beat for that SRAM waits in the
 ingress skid buffer, and ``res_ready`` falls when two beats are waiting there.
+A gamma or beta beat may leave the skid buffer ahead of waiting data beats and
+configuration packets, while table beats keep their order among themselves and
+configuration packets keep theirs against data beats.
 A word reaches its SRAM two edges after its beat's acceptance at the earliest,
-and four at most in column-order loads against full-rate reads.
+and four at most in column-order loads against full-rate reads, and eight at
+most in any other order.
 
 6 Clocks, Reset, Scan and Clock Gating
 ======================================
@@ -289,8 +296,9 @@ Reset has the following effects.
   pin ANDed with its next value. They may rise at the first edge at which
   ``rst_n`` is sampled high, and the logic behind them is out of reset from
   that edge.
-* Every row in progress in pass 1 is cancelled. A result beat accepted at the
-  edge at which ``rst_n`` is first sampled low is discarded with them.
+* Every row in progress in pass 1 is cancelled, including a row whose
+  closing segment is accepted but not yet finalized. A result beat accepted
+  at the edge at which ``rst_n`` is first sampled low is discarded with them.
 * Configuration returns to its defaults, and all row valid and row open flags
   are cleared.
 * Pass 2 is not flushed. Every read beat accepted before reset leaves as an
@@ -380,6 +388,8 @@ exactly and then rounded to nearest, ties to even, with an unbounded exponent.
   exact result's sign.
 * A rounded result of magnitude 2^128 or more is returned as infinity.
 * An exact zero sum is +0, except that (-0) + (-0) is -0.
+* The sign of a product, zero included, is the exclusive OR of the operands'
+  signs.
 * A NaN input, inf - inf, 0 * inf, 0 / 0 and inf / inf give the canonical NaN
   (0x7FC00000 in FP32, 0x7FC0 in BF16).
 
@@ -539,11 +549,14 @@ supply pins.
 8.1 Outline and RTL Freeze
 --------------------------
 
-The RTL is frozen at commit f5d1159. After freeze an RTL change needs a
-reason from a report, a review or a failing test.
+The RTL is frozen at commit 288c95d. After freeze an RTL change needs a
+reason from a report, a review or a failing test. The only change after the
+first freeze at commit f5d1159 gives gamma and beta beats a skid buffer of
+their own in the ingress, for the failing bench case
+``gamma_beta_merge_hold``.
 
-The outline was derived from the synthesis of the frozen RTL at 54% starting
-utilization and an aspect ratio of about 1.6:1. Utilization was measured in
+The outline was derived from the synthesis of the RTL of commit f5d1159 at
+54% starting utilization and an aspect ratio of about 1.6:1. Utilization was measured in
 the floorplan stage as the standard-cell area of the mapped netlist, with
 every flop counted as its scan twin (SDFH), plus the macro area, over the
 core area. The die adds four rows (1.08 um) on every side for pin access.
