@@ -405,6 +405,13 @@ proc ca_align {block round} {
         $input connect $last_net
         ca_drop_chain $abandoned
         set ::align_frozen([$inst getName]) 1
+        if {$far eq "1"} {
+          set miss [expr {$error - $predicted}]
+          if {[info exists ::align_correction($label)]} {
+            set miss [expr {$miss + $::align_correction($label)}]
+          }
+          set ::align_correction($label) $miss
+        }
         puts [format "clock align: round %d, %s back on %s, %+.1f ps was worse than %+.1f ps" \
           $round $label [$last_net getName] $error $last_error]
         set worst [expr {max($worst, abs($last_error))}]
@@ -428,8 +435,15 @@ proc ca_align {block round} {
     if {abs($error) <= $::align_tolerance || $round == $::align_rounds} {
       continue
     }
+    # A group taken back stays, unless the moves of others have since left
+    # it beyond the limit on its old net (run 32: +16.7 ps before its move,
+    # +34.1 ps once taken back)
     if {$kind eq "handle" && [info exists ::align_frozen([$inst getName])]} {
-      continue
+      if {abs($error) <= $::align_limit} {
+        continue
+      }
+      unset ::align_frozen([$inst getName])
+      puts [format "clock align: round %d, %s free to move again at %+.1f ps" $round $label $error]
     }
 
     # The prediction counts from today's arrival, so that the wire model's

@@ -85,6 +85,118 @@ set root_buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
 puts "Clock root buffer: [$root_buffer getName]"
 
 # ------------------------------------------------------------------------------
+# Long leaf nets
+# ------------------------------------------------------------------------------
+
+# A leaf whose registers spread over 150 um of wire beside the SRAM columns
+# reached 104 ps of clock slew at SS on the routed layout, against 60 ps.
+# A leaf net whose driver and registers span more than 60 um (half
+# perimeter) has its registers split in two along its longer side, and the
+# half farther from the driver gets a buffer of its own at its centre, fed
+# from the driver's own input net, so that both halves keep the same depth.
+set leaf_span_limit 60.0
+set leaf_master     [$db findMaster BUFx12_ASAP7_75t_L]
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc leaf_span {points} {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+
+set leaf_pending {}
+foreach net [$block getNets] {
+  set driver [ca_driver $net]
+  if {$driver eq "NULL" || [ca_kind [$driver getInst]] ne "buffer"} {
+    continue
+  }
+  set sinks [$net getITerms]
+  set registers 0
+  foreach iterm $sinks {
+    if {[ca_kind [$iterm getInst]] eq "register" && [[$iterm getMTerm] getName] eq "CLK"} {
+      incr registers
+    }
+  }
+  if {$registers >= 2 && $registers == [llength $sinks] - 1} {
+    lappend leaf_pending $net
+  }
+}
+
+set leaf_splits 0
+set leaf_worst  0.0
+while {[llength $leaf_pending]} {
+  set net [lindex $leaf_pending 0]
+  set leaf_pending [lrange $leaf_pending 1 end]
+  set driver [ca_driver $net]
+  lassign [centre [[$driver getInst] getBBox]] driver_x driver_y
+  set points [list [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}] $driver]]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      lassign [centre [[$iterm getInst] getBBox]] x y
+      lappend sinks [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $iterm]
+    }
+  }
+  lassign [leaf_span [concat $points $sinks]] span_x span_y
+  set span [expr {$span_x + $span_y}]
+  if {$span <= $leaf_span_limit || [llength $sinks] < 2} {
+    set leaf_worst [expr {max($leaf_worst, $span)}]
+    continue
+  }
+
+  # Halves along the longer side, and the one farther from the driver moves
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  set best_group {}
+  set best_distance -1.0
+  foreach group $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $group {
+      set sum_x [expr {$sum_x + [lindex $sink 0]}]
+      set sum_y [expr {$sum_y + [lindex $sink 1]}]
+    }
+    set group_x [expr {$sum_x / [llength $group]}]
+    set group_y [expr {$sum_y / [llength $group]}]
+    set distance [expr {abs($group_x - $driver_x / double($dbu)) + abs($group_y - $driver_y / double($dbu))}]
+    if {$distance > $best_distance} {
+      set best_distance $distance
+      set best_group [list $group $group_x $group_y]
+    }
+  }
+  lassign $best_group group group_x group_y
+
+  incr leaf_splits
+  set buffer [odb::dbInst_create $block $leaf_master "leaf_split_buffer_$leaf_splits"]
+  $buffer setLocation [expr {round($group_x * $dbu)}] [expr {round($group_y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+  set output [odb::dbNet_create $block "leaf_split_net_$leaf_splits"]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  foreach sink $group {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  puts [format "Leaf %s: %d registers over %.1f um, %d moved to %s at (%.1f, %.1f) um" \
+    [$net getName] [llength $sinks] $span [llength $group] [$buffer getName] $group_x $group_y]
+  lappend leaf_pending $net $output
+}
+puts [format "Long leaf nets split: %d, widest leaf left %.1f um" $leaf_splits $leaf_worst]
+
+# ------------------------------------------------------------------------------
 # Macros on the register tree
 # ------------------------------------------------------------------------------
 
@@ -109,10 +221,6 @@ proc ungated_nets {net} {
     }
   }
   return $nets
-}
-
-proc centre {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 set candidates {}
