@@ -5,11 +5,13 @@
 
 source flow/load.tcl
 load_design $build/4_1_cts.odb
-
-# Port budgets now count from the tree's mean arrival at the registers
-load_constraints constraints/func.sdc 1
 load_parasitics
 estimate_parasitics -placement
+
+# Port budgets now count from the register nearest the tree's mean arrival,
+# which the constraints pick as they are read, so they follow the
+# parasitics, as in sign-off
+load_constraints constraints/func.sdc 1
 
 # ------------------------------------------------------------------------------
 # Repair

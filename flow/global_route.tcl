@@ -5,7 +5,6 @@
 
 source flow/load.tcl
 load_design $build/4_2_cts_repair.odb
-load_constraints constraints/func.sdc 1
 load_parasitics
 
 set build_reports $build/reports
@@ -30,7 +29,10 @@ global_route -congestion_iterations 50 \
 
 set hold_margin 10
 
+# The constraints pick the port budgets' reference register as they are
+# read, so they follow the global route's parasitics
 estimate_parasitics -global_routing
+load_constraints constraints/func.sdc 1
 report_worst_slack -max
 report_worst_slack -min
 
