@@ -235,10 +235,32 @@ $(ECO_REPAIR): $(ROUTE) $(call stamp,eco_repair)
 	$(call stage,flow/extract.tcl,$(BUILD)/5_3_eco_before.odb,NSU_INPUT=$(ROUTE) NSU_SPEF=$(BUILD)/5_3_eco_before.spef)
 	$(call stage,flow/eco.tcl,$@,NSU_ECO_EDITS="$(ECO_EDITS)")
 
-$(eval $(call stamp_rule,eco_route,flow/eco_route.tcl $(STAGE_COMMON),))
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the ECO did not touch. The stage then starts again with every net of
+# the named pins' instances routed from its guide as well.
+ECO_ROUTE_ATTEMPTS := 3
+ECO_UNROUTE_PINS   := $(BUILD)/5_3_eco_unroute.txt
+
+$(eval $(call stamp_rule,eco_route,flow/eco_route.tcl $(STAGE_COMMON),$(ECO_ROUTE_ATTEMPTS)))
 
 $(ECO): $(ECO_REPAIR) $(call stamp,eco_route)
-	$(call stage,flow/eco_route.tcl,$@)
+	mkdir -p $(BUILD)/logs
+	rm -f $(ECO_UNROUTE_PINS); touch $(ECO_UNROUTE_PINS)
+	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	  log=$(BUILD)/logs/5_3_eco_$$attempt.log; \
+	  SECONDS=0; \
+	  if NSU_UNROUTE_PINS=$(ECO_UNROUTE_PINS) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $$log; then \
+	    echo "time: 5_3_eco $$SECONDS s, attempt $$attempt"; \
+	    cp $$log $(BUILD)/logs/5_3_eco.log; \
+	    exit 0; \
+	  fi; \
+	  echo "time: 5_3_eco $$SECONDS s, attempt $$attempt stopped"; \
+	  pins=$$(grep -o 'Pin [^ ]* does not have access point' $$log | cut -d' ' -f2 | sort -u || true); \
+	  if [ -z "$$pins" ]; then exit 1; fi; \
+	  echo "$$pins" >> $(ECO_UNROUTE_PINS); \
+	done; \
+	echo "eco route: no attempt of $(ECO_ROUTE_ATTEMPTS) ended"; \
+	exit 1
 
 # A second round on the first round's routed database: threshold-flavour
 # swaps only, which keep every pin and wire, so nothing is routed again.

@@ -1,8 +1,6 @@
 # ==============================================================================
 # eco_route.tcl
-# Detailed routing after the first timing ECO: every signal net again, on the
-# guides of the first global route and, for the nets that the ECO changed,
-# of its incremental global route
+# Detailed routing of the nets that the first timing ECO changed
 # ==============================================================================
 
 source flow/load.tcl
@@ -14,42 +12,70 @@ file mkdir $build_reports
 
 set block [ord::get_db_block]
 
-# Routing only the nets that the ECO changed, with every other wire kept,
-# has not ended yet:
-# - In run 30 the ECO session had extracted its own parasitics, which
-#   rewrote the untouched wires in the database it wrote (extract.tcl), and
-#   the router counted 1.44 million violations in its first iteration.
-# - In run 31, with the extraction in a session of its own, the router
-#   counted 3,295 violations after its first iteration and 942 after its
-#   second, but stopped at the start of its third on a pin without an access
-#   point (DRT-1231, u_merge.row_open[20] pin SI, on a net that the ECO had
-#   not touched), about 70 minutes in.
-# Until a restart on such a stop is shown to end, this stage routes every
-# signal net again from its guide, as the first detailed route did, on the
-# same coarse grid; the later ECO rounds swap threshold flavours only and
-# route nothing.
-set destroyed 0
+# ------------------------------------------------------------------------------
+# Nets to route
+# ------------------------------------------------------------------------------
+
+# The ECO took the wires off every net whose pins changed or moved, and its
+# incremental global route left their guides. Every other wire is kept.
+#
+# The router can stop on a pin without an access point on a net that the ECO
+# did not touch (DRT-1231, run 31, about 70 minutes in). The Makefile then
+# lists each such pin in NSU_UNROUTE_PINS, a file of instance/pin names as
+# the router prints them, and starts this stage again: every net of those
+# instances loses its wires too and is routed from its guide.
+proc take_wires_off {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
+if {[info exists ::env(NSU_UNROUTE_PINS)] && [file exists $::env(NSU_UNROUTE_PINS)]} {
+  set handle [open $::env(NSU_UNROUTE_PINS)]
+  set pins [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach pin $pins {
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco route: no instance $inst_name for pin $pin"
+    }
+    set taken 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        incr taken [take_wires_off $net]
+      }
+    }
+    puts "eco route: $pin had no access point, wires taken off $taken nets of $inst_name"
+  }
+}
+
+set unrouted 0
 set unguided {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [$net getWire] ne "NULL"} {
     continue
   }
+  incr unrouted
   if {![llength [$net getGuides]]} {
     lappend unguided [$net getName]
   }
 }
-puts "eco route: wires taken off $destroyed nets"
+puts "eco route: $unrouted nets without wires"
 if {[llength $unguided]} {
   error "eco route: [llength $unguided] nets have no guide, first [lrange $unguided 0 9]"
 }
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
