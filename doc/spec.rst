@@ -362,7 +362,14 @@ The tree is built as follows.
   leaf) is hung on the tree net of its own gating domain that brings the
   group's mean arrival nearest to the mean of all registers, through a buffer
   of its own where that is nearer. A move that leaves a group further from
-  the mean is taken back. No register leaves its gating domain.
+  the mean is taken back, and the group moves again only if the moves of
+  others leave it more than 25 ps from the mean. No register leaves its
+  gating domain.
+* A leaf net whose driver and registers span more than 60 um (half
+  perimeter) is split in two along its longer side before the alignment,
+  and the half farther from the driver gets a BUFx12 at its centre, fed
+  from the driver's input net, so that clock-pin slew stays within its
+  target at the far registers.
 * Each macro's clock pins get a buffer of their own, fed from the ungated
   tree net that brings them about 90 ps ahead of the registers around the
   macro, since the macros' inputs need 50 ps of hold.
