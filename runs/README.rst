@@ -112,6 +112,11 @@ Run  Netlist                   Stage           WNS (ps)    TNS (ns)  Hold   Over
 30   run 29's global route     ECO routing     (p)                                                     README.rst
 31   run 30's detailed route   timing ECO      +4.51 (j)   0         +5.03                 32,293 um2  README.rst
 31   run 30's detailed route   ECO routing     (q)                                                     README.rst
+32   commit 288c95d            synthesis                                                   27,821 um2  README.rst
+32   commit 288c95d            global place    -126.31     -37.0                                       README.rst
+32   commit 288c95d            detailed place  -0.20       -0.0002                         30,699 um2  README.rst
+32   commit a31d055            clock tree      -37.56      -0.177    +6.11                 32,265 um2  README.rst
+32   commit 28288da            global route    -85.96      -67.2     +9.83  0              32,294 um2  README.rst
 ===  ========================  ==============  ==========  ========  =====  ========  ===  ==========  ======================
 
 (n) Run 29's detailed route on a global grid twice as coarse was still
@@ -374,6 +379,77 @@ The routing of every net (``make eco NUM_CORES=12``, started beside
 sign-off's ``clocks`` check at 3 threads) left 38,309 violations after its
 first iteration, and had 4,896 at 50% of its second 2 h 15 min after its
 start, when this record was written; its end is not recorded here.
+
+Run 32 lays out the RTL of commit 288c95d, whose ingress gives gamma and
+beta beats a skid buffer of their own, with the constraints of commit
+b7e4b02, which time ``scan_en`` in the shift mode. Its build folder was
+empty, since the earlier runs' folder was gone. It ran with ``make place
+NUM_CORES=14``, ``make groute NUM_CORES=8`` and ``make route
+NUM_CORES=12``, and its stages took the times below.
+
+==========================  ===========  ===========
+Stage                       Run 29 (s)   Run 32 (s)
+==========================  ===========  ===========
+synthesis                   678          397
+floorplan                   35           22
+power grid                  198          124
+scan flops                  28           14
+register copies             44           26
+global placement            906          655
+detailed placement          826          559
+clock tree                  614          310
+clock-tree repair           2,943        1,735
+global route                2,324        1,522
+==========================  ===========  ===========
+
+Synthesis gave 27,821 um2 of cells against run 29's 27,672 um2, and the
+floorplan stage 55.1% utilization in the frozen outline. The tree stage
+stopped twice before it passed:
+
+- The alignment of the port registers ended with 16 registers at up to
+  +33.5 ps from the mean arrival, against its own limit of 25 ps. A run of
+  the same stage with the leaf split below turned off stopped the same way,
+  and one with printouts showed the cause: the stage gate over
+  ``u_apply.capture_data[80:95]`` was moved in the first round from
+  +16.7 ps to -31.9 ps by a far move, taken back in the second, and sat at
+  +34.1 ps on its old net once other groups had moved, where a group taken
+  back was never moved again. Such a group may now move again when it is
+  beyond the limit, and a far move that is taken back corrects the group's
+  next far move (commit a31d055). The alignment then ended with the worst
+  port register at +24.1 ps after four rounds.
+- The new split of long leaf nets, meant for the clock-slew miss of
+  run 30, first took every net driven by a buffer whose sinks were all
+  registers: it split 138 nets, most of them scan-enable and data nets.
+  It now takes only nets whose sinks are register clock pins, and split
+  7 clock leaf nets, which left none wider than 55.0 um.
+
+The tree-repair stage ended at -37.56 ps of setup (TNS -0.177 ns) and
++6.11 ps of hold, with 6,391 hold buffers against run 28's 7,188. Its
+setup repair stopped at -43.2 ps on the enables of the ingress write
+queues' clock gates (``_327164_/ENA`` and six others): those gates stand
+beside the gamma and beta SRAMs at x = 192 to 280 um, and their enables
+start at the table skid buffer near the west pins. The ECO stage's
+useful skew on clock gates is meant for such enables. Global route then
+read -85.96 ps of setup (TNS -67.2 ns, 2,712 endpoints failing, the worst
+in ``u_merge.u_add_softmax``, the most in the apply lanes' ``u_center``
+adders), +9.83 ps of hold after 387 more hold buffers, and no overflow,
+against run 29's -75.72 ps and TNS -76.2 ns.
+
+The tree-repair and global-route stages now read the constraints after
+the parasitics, as sign-off and the ECO stages do, since the constraints
+pick the port budgets' reference register as they are read. On run 32's
+tree the two orders gave nearly the same reference (early arrival 461.3
+against 456.9 ps at SS), so the port-input hold misses of about 85 ps
+before repair do not come from the order. They set the reference
+register's early arrival against the capture register's late one, 98 ps
+apart with 5% derates on about 500 ps of latency.
+
+On the global route, the project's own OpenSTA timing of the shift mode
+(``constraints/shift.sdc``, now without case analysis on ``scan_en``, wires
+estimated from the global route) gives the paths from ``scan_en`` +4,953 ps
+of setup at SS, to the SE pin of the reduction unit's clock gate, and
++21.2 ps of hold at FF, to an SE pin in apply lane 5. Sign-off has not yet
+timed them.
 
 The stages rerun on a change of their inputs' content. A fresh clone of
 commit 270802f over a kept build folder holding run 28's stages through the
