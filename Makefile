@@ -235,13 +235,17 @@ $(ECO_REPAIR): $(ROUTE) $(call stamp,eco_repair)
 	$(call stage,flow/extract.tcl,$(BUILD)/5_3_eco_before.odb,NSU_INPUT=$(ROUTE) NSU_SPEF=$(BUILD)/5_3_eco_before.spef)
 	$(call stage,flow/eco.tcl,$@,NSU_ECO_EDITS="$(ECO_EDITS)")
 
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that the ECO did not touch. The stage then starts again with every net of
-# the named pins' instances routed from its guide as well.
+# Every signal net is routed again from its guide (ECO_ROUTE_SCOPE all), or
+# only the nets that the ECO changed (changed). The router can stop on a pin
+# without an access point (DRT-1231) on a net that the ECO did not touch, and
+# the stage then starts again with every net of the named pins' instances
+# routed from its guide as well. Routing the changed nets alone stopped so
+# three times in run 32.
+ECO_ROUTE_SCOPE    ?= all
 ECO_ROUTE_ATTEMPTS := 3
 ECO_UNROUTE_PINS   := $(BUILD)/5_3_eco_unroute.txt
 
-$(eval $(call stamp_rule,eco_route,flow/eco_route.tcl $(STAGE_COMMON),$(ECO_ROUTE_ATTEMPTS)))
+$(eval $(call stamp_rule,eco_route,flow/eco_route.tcl $(STAGE_COMMON),$(ECO_ROUTE_SCOPE) $(ECO_ROUTE_ATTEMPTS)))
 
 $(ECO): $(ECO_REPAIR) $(call stamp,eco_route)
 	mkdir -p $(BUILD)/logs
@@ -249,7 +253,8 @@ $(ECO): $(ECO_REPAIR) $(call stamp,eco_route)
 	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
 	  log=$(BUILD)/logs/5_3_eco_$$attempt.log; \
 	  SECONDS=0; \
-	  if NSU_UNROUTE_PINS=$(ECO_UNROUTE_PINS) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $$log; then \
+	  if NSU_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE) NSU_UNROUTE_PINS=$(ECO_UNROUTE_PINS) \
+	     $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $$log; then \
 	    echo "time: 5_3_eco $$SECONDS s, attempt $$attempt"; \
 	    cp $$log $(BUILD)/logs/5_3_eco.log; \
 	    exit 0; \

@@ -1,6 +1,6 @@
 # ==============================================================================
 # eco_route.tcl
-# Detailed routing of the nets that the first timing ECO changed
+# Detailed routing after the first timing ECO
 # ==============================================================================
 
 source flow/load.tcl
@@ -17,13 +17,21 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 
 # The ECO took the wires off every net whose pins changed or moved, and its
-# incremental global route left their guides. Every other wire is kept.
-#
-# The router can stop on a pin without an access point on a net that the ECO
-# did not touch (DRT-1231, run 31, about 70 minutes in). The Makefile then
-# lists each such pin in NSU_UNROUTE_PINS, a file of instance/pin names as
-# the router prints them, and starts this stage again: every net of those
-# instances loses its wires too and is routed from its guide.
+# incremental global route left their guides. NSU_ROUTE_SCOPE chooses what
+# is routed:
+# - all: every signal net again from its guide, the stage's default.
+# - changed: only the nets without wires, every other wire kept. The router
+#   can then stop on a pin without an access point on a net that the ECO did
+#   not touch (DRT-1231). The Makefile lists each such pin in
+#   NSU_UNROUTE_PINS, a file of instance/pin names as the router prints
+#   them, and starts the stage again with every net of those instances
+#   taken off as well. In run 32 each attempt stopped so, on the SE pin of
+#   another scan flop whose neighbours and nets the ECO had not changed.
+set scope [expr {[info exists ::env(NSU_ROUTE_SCOPE)] ? $::env(NSU_ROUTE_SCOPE) : "all"}]
+if {$scope ni {all changed}} {
+  error "eco route: NSU_ROUTE_SCOPE is $scope, not all or changed"
+}
+
 proc take_wires_off {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -31,6 +39,16 @@ proc take_wires_off {net} {
   }
   odb::dbWire_destroy $wire
   return 1
+}
+
+if {$scope eq "all"} {
+  set taken 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      incr taken [take_wires_off $net]
+    }
+  }
+  puts "eco route: wires taken off $taken nets"
 }
 
 if {[info exists ::env(NSU_UNROUTE_PINS)] && [file exists $::env(NSU_UNROUTE_PINS)]} {
