@@ -117,14 +117,17 @@ Run  Netlist                   Stage           WNS (ps)    TNS (ns)  Hold   Over
 32   commit 288c95d            detailed place  -0.20       -0.0002                         30,699 um2  README.rst
 32   commit a31d055            clock tree      -37.56      -0.177    +6.11                 32,265 um2  README.rst
 32   commit 28288da            global route    -85.96      -67.2     +9.83  0              32,294 um2  README.rst
+32   run 32's global route     detailed route  -55.79 (o)  -3.32     -7.67            0    32,294 um2  README.rst
+32   run 32's detailed route   timing ECO      +5.00 (j)   0         +5.09                 32,308 um2  README.rst
+32   run 32's detailed route   ECO routing                                            0    32,308 um2  README.rst
 ===  ========================  ==============  ==========  ========  =====  ========  ===  ==========  ======================
 
 (n) Run 29's detailed route on a global grid twice as coarse was still
 routing in its third iteration at the end of the session (section 3).
 
-(o) Run 30's routed database as the ECO stage read it: the extraction of
-the routed wires, the constraints read after them, both corners in one
-session. (p) The ECO's routing of the 3,603 nets without wires was stopped
+(o) The routed database of runs 30 and 32 as the ECO stage read it: the
+extraction of the routed wires, the constraints read after them, both
+corners in one session. (p) The ECO's routing of the 3,603 nets without wires was stopped
 twice, on the fine grid for its memory and on the coarse grid for its
 violations (section 3), so run 30 has no database after the first ECO
 round.
@@ -450,6 +453,70 @@ estimated from the global route) gives the paths from ``scan_en`` +4,953 ps
 of setup at SS, to the SE pin of the reduction unit's clock gate, and
 +21.2 ps of hold at FF, to an SE pin in apply lane 5. Sign-off has not yet
 timed them.
+
+Detailed route ran on the coarse grid at 12 threads and ended with no
+violation in 4,534 s, with a peak of 32.2 GB. This machine routed each
+iteration in less than half of run 30's time:
+
+===========================  ==========  ==========  =========
+Step                         Time        Violations  Peak
+===========================  ==========  ==========  =========
+pin access                   5 min 9                 5.4 GB
+iteration 0                  19 min 50   37,712      28.7 GB
+iteration 1                  18 min 46   5,219       32.2 GB
+iteration 2                  16 min 57   4,280       32.2 GB
+iteration 3                  9 min 20    61          32.2 GB
+iterations 4 and 5 (guides)  1 min 5     5           32.2 GB
+iteration 6 (stubborn)       3 min 20    0           32.2 GB
+whole router                 1 h 9 min   0           32.2 GB
+===========================  ==========  ==========  =========
+
+The ECO stage's extraction took 85 s and its repair 655 s at 12 threads.
+On the extracted wires the routed database read -55.79 ps of setup (TNS
+-3.32 ns) and -7.67 ps of hold, against run 30's -48.99 ps and -6.10 ps.
+The clock-gate enables that the tree repair had left at -43 ps no longer
+led: the useful-skew step found one gate short, by 3.9 ps, and left it to
+the repair. The repair resized 1,207 cells (1,121 to the faster flavour),
+swapped the pins of 99, cloned 7 and added two buffers and 142 hold
+buffers, for +5.00 ps of setup and +5.09 ps of hold on its own figures,
+and left 3,318 nets without wires.
+
+The ECO's routing stage first routed those nets alone, with every other
+wire kept, and restarted on each pin without an access point with that
+instance's nets unrouted as well (commit aa2a373). Each of its three
+attempts stopped on DRT-1231, each time on the SE pin of another scan flop
+whose nets and neighbours the ECO had not changed:
+
+=======  ======  ==============================================  ===========================
+Attempt  Time    Pin without an access point                     Where
+=======  ======  ==============================================  ===========================
+1        486 s   ``u_finalize.u_divide.last_quotient[9]/SE``     end of pin access
+2        613 s   ``u_merge.queue[11][13]/SE``                    start of iteration 0
+3        803 s   ``u_finalize.u_divide.three_divisor[20]/SE``    iteration 0, 1,902 markers
+                                                                 at 60%
+=======  ======  ==============================================  ===========================
+
+Since each restart found a new pin, the stage now routes every signal net
+again from its guide by default (``ECO_ROUTE_SCOPE``, commit f106580), as
+the first detailed route did.
+
+That routing (``make eco NUM_CORES=12``) ended with no violation in
+5,185 s, the router taking 1 h 20 min with a peak of 42.8 GB in its last
+iteration:
+
+===========================  ==========  ==========  =========
+Step                         Time        Violations  Peak
+===========================  ==========  ==========  =========
+iteration 0                  19 min 23   38,147      28.9 GB
+iteration 1                  20 min 42   4,935       32.3 GB
+iteration 2                  19 min 46   4,319       32.6 GB
+iteration 3                  10 min 47   74          32.6 GB
+iterations 4 and 5 (guides)  55 s        14          32.6 GB
+iteration 6 (stubborn)       8 min 7     0           42.8 GB
+===========================  ==========  ==========  =========
+
+The second and third ECO rounds, the final database and the GDS (``make
+gds NUM_CORES=12``) were running when this record was written.
 
 The stages rerun on a change of their inputs' content. A fresh clone of
 commit 270802f over a kept build folder holding run 28's stages through the
