@@ -278,8 +278,17 @@ proc write_list {file lines} {
   close $channel
 }
 
-proc apply_swap {block db name cell} {
+# A name read back from a list file has lost the escapes of its brackets
+proc named_inst {block name} {
   set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [escaped $name]]
+  }
+  return $inst
+}
+
+proc apply_swap {block db name cell} {
+  set inst [named_inst $block $name]
   set master [$db findMaster $cell]
   if {$inst eq "NULL" || $master eq "NULL"} {
     error "eco hold: no cell $name or master $cell"
@@ -401,7 +410,7 @@ if {$eco_phase eq "setup"} {
     set previous [apply_swap $block $db $name $cell]
     set setup [worst_setup]
     if {$setup < $setup_floor && $setup < $setup_start - 0.01} {
-      swap_cell [$block findInst $name] $previous
+      swap_cell [named_inst $block $name] $previous
       lappend dropped $end
       puts [format "eco hold: %s left, setup would fall to %.2f ps; %s keeps its hold miss" \
         $name $setup $end]
@@ -531,7 +540,7 @@ foreach line [read_list $stem.setup.txt] {
   set previous [apply_swap $block $db $name $cell]
   set harm [harmed min $hold_margin $before ""]
   if {[llength $harm]} {
-    swap_cell [$block findInst $name] $previous
+    swap_cell [named_inst $block $name] $previous
     lappend dropped $end
     puts "eco hold: $name left, it would take [lindex $harm 0] and [expr {[llength $harm] - 1}] more"
     continue
@@ -541,4 +550,10 @@ foreach line [read_list $stem.setup.txt] {
 }
 report_worst_slack -min
 puts "eco hold: [llength $kept] cells swapped, [llength [lsort -unique $dropped]] setup endpoints dropped"
-write_list $eco_swaps [lsort -unique $kept]
+# Names as the database spells them, which the swap stage looks up
+set final {}
+foreach line $kept {
+  lassign $line name cell
+  lappend final "[[named_inst $block $name] getName] $cell"
+}
+write_list $eco_swaps [lsort -unique $final]
