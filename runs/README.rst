@@ -119,7 +119,9 @@ Run  Netlist                   Stage           WNS (ps)    TNS (ns)  Hold   Over
 32   commit 28288da            global route    -85.96      -67.2     +9.83  0              32,294 um2  README.rst
 32   run 32's global route     detailed route  -55.79 (o)  -3.32     -7.67            0    32,294 um2  README.rst
 32   run 32's detailed route   timing ECO      +5.00 (j)   0         +5.09                 32,308 um2  README.rst
-32   run 32's detailed route   ECO routing                                            0    32,308 um2  README.rst
+32   run 32's detailed route   ECO routing     -18.58 (l)  -0.40     -0.71            0    32,308 um2  README.rst
+32   run 32's ECO routing      flavour swaps   +9.12 (l)   0         -0.71            0    32,308 um2  README.rst
+32   run 32's second round     third round     +8.19 (m)   0         +2.64            0    32,308 um2  README.rst
 ===  ========================  ==============  ==========  ========  =====  ========  ===  ==========  ======================
 
 (n) Run 29's detailed route on a global grid twice as coarse was still
@@ -515,8 +517,18 @@ iterations 4 and 5 (guides)  55 s        14          32.6 GB
 iteration 6 (stubborn)       8 min 7     0           42.8 GB
 ===========================  ==========  ==========  =========
 
-The second and third ECO rounds, the final database and the GDS (``make
-gds NUM_CORES=12``) were running when this record was written.
+On the extracted wires of that routing, with both corners in one session,
+the second round read -18.58 ps of setup (TNS -0.40 ns) and -0.71 ps of
+hold, and swapped 3,820 cells to the faster flavour for +9.12 ps of setup
+(569 s). The third round, one corner a session, first stopped in its setup
+phase: the hold phase had swapped
+``clkbuf_leaf_114_u_apply.g_gate[0].u_gate.gated_clk_regs`` to the faster
+flavour, and its name, read back from the phase's list file, had lost the
+escapes of its brackets, so the database did not find the cell. Swaps read
+back now try the escaped name too (commit 432763f). The round then kept
+that one swap, which took hold at FF from -0.71 to +2.64 ps, with setup at
+SS at +8.19 ps and no pin over its slew limit. The final database and the
+GDS were being written when this record was made.
 
 The stages rerun on a change of their inputs' content. A fresh clone of
 commit 270802f over a kept build folder holding run 28's stages through the
