@@ -167,6 +167,8 @@ A record is kept for each run that decided something, failed ones too:
 * ``signoff.rst``: the full ``signoff`` run on run 22's routed GDS.
 * ``layout_run27.png`` and ``routing_density_run27.png``: run 27's final DEF
   drawn by ``make picture PICTURE_LABEL="run 27"`` (``scripts/layout_picture.py``).
+* ``layout_run32.png`` and ``routing_density_run32.png``: run 32's final DEF,
+  drawn the same way with ``PICTURE_LABEL="run 32"``.
 * ``views.rst``: the hand-off views of run 27, and how they were read back.
 * ``mutants.rst``: three attempts on the five surviving mutants, and the
   bench case ``mixed_rows``.
@@ -527,8 +529,12 @@ flavour, and its name, read back from the phase's list file, had lost the
 escapes of its brackets, so the database did not find the cell. Swaps read
 back now try the escaped name too (commit 432763f). The round then kept
 that one swap, which took hold at FF from -0.71 to +2.64 ps, with setup at
-SS at +8.19 ps and no pin over its slew limit. The final database and the
-GDS were being written when this record was made.
+SS at +8.19 ps and no pin over its slew limit. The final stage took 273 s
+and the GDS 29 s. The picture of the final layout counts 203,978 cells
+by unit (ingress 6,038, reduction 62,663, merge 27,071, finalize 9,318,
+apply 70,913, buffers without a unit 27,847, macro logic 128). Sign-off
+(``make signoff NUM_CORES=12 SIGNOFF_CORES=11 SIDE_CORES=2``) was started
+on it, and its result is not part of this record.
 
 The stages rerun on a change of their inputs' content. A fresh clone of
 commit 270802f over a kept build folder holding run 28's stages through the
