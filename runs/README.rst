@@ -534,7 +534,46 @@ and the GDS 29 s. The picture of the final layout counts 203,978 cells
 by unit (ingress 6,038, reduction 62,663, merge 27,071, finalize 9,318,
 apply 70,913, buffers without a unit 27,847, macro logic 128). Sign-off
 (``make signoff NUM_CORES=12 SIGNOFF_CORES=11 SIDE_CORES=2``) was started
-on it, and its result is not part of this record.
+on it. About 75 minutes in, when this record was written, it had not
+ended; the checks that had reported were these:
+
+============  =========  ===============================================
+Check         Result     Figures
+============  =========  ===============================================
+lock          pass       2 of 2
+size          pass       2 of 2
+design        pass       14 of 14
+bench         pass       15 of 15
+structure     pass       7 of 7
+coverage      pass       3 of 3
+equiv         pass       6 of 6
+gatesim       pass       24 of 24
+mutants       open       25 of 30 over all modules, on its pending row
+rtl           pass       7 of 7
+drc           pass       3 of 3
+lvs           pass       7 of 7
+power         pass       3 of 3
+crossings     pass       4 of 4
+electrical    pass       13 of 13
+parasitics    pass       3 of 3
+slack         pass       36 of 36
+corners       pass       11 of 11
+grid          pass       7 of 7
+============  =========  ===============================================
+
+Sign-off's timing reports give setup +9.1 ps at SS, +123.3 ps at TT and
++170.0 ps at FF in the functional mode, and hold +16.3 ps at SS, +8.9 ps
+at TT and +2.6 ps at FF in both modes. In the shift mode the worst setup
+path now starts at ``scan_en``, with +5,030 ps at SS. The own checks that
+run beside it (``make checks``) had passed the routing layers (no net
+above M7), the four-state simulation (0 of 72 unknown cycles on the RTL
+and the final netlist), the scan flush (16 chains of 1,411 to 1,412 flops,
+22,585 flops), the pass-2 latency (14 cycles in both modes on the RTL and
+the final netlist), the register fanout (24 at most), the idle power ratio
+(3.27 mW against 106.6 mW, 3.1%) and the utilization (60.2%, SLVT 4.9%),
+and the hand-off views of both corners and modes were written and read
+back without a failure. The ``clocks`` check and the other layout checks
+were still running.
 
 The stages rerun on a change of their inputs' content. A fresh clone of
 commit 270802f over a kept build folder holding run 28's stages through the
