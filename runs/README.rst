@@ -572,8 +572,12 @@ and the final netlist), the scan flush (16 chains of 1,411 to 1,412 flops,
 the final netlist), the register fanout (24 at most), the idle power ratio
 (3.27 mW against 106.6 mW, 3.1%) and the utilization (60.2%, SLVT 4.9%),
 and the hand-off views of both corners and modes were written and read
-back without a failure. The ``clocks`` check and the other layout checks
-were still running.
+back without a failure. Later the ``exceptions``, ``constrained``, ``sdc``,
+``placement`` and ``macros`` checks passed, and ``clocks`` passed all ten
+of its items, port skew at the three corners and clock slew included, and
+failed only because its pending row matched no miss. The row is removed
+from ``signoff/pending``. The ``ir`` and ``routing`` checks were still
+running at the end of this record.
 
 The stages rerun on a change of their inputs' content. A fresh clone of
 commit 270802f over a kept build folder holding run 28's stages through the
