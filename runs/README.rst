@@ -576,8 +576,8 @@ back without a failure. Later the ``exceptions``, ``constrained``, ``sdc``,
 ``placement`` and ``macros`` checks passed, and ``clocks`` passed all ten
 of its items, port skew at the three corners and clock slew included, and
 failed only because its pending row matched no miss. The row is removed
-from ``signoff/pending``. The ``ir`` and ``routing`` checks were still
-running at the end of this record.
+from ``signoff/pending``. The ``ir`` check passed (2 of 2), and the
+``routing`` check was still running at the end of this record.
 
 The stages rerun on a change of their inputs' content. A fresh clone of
 commit 270802f over a kept build folder holding run 28's stages through the
