@@ -16,17 +16,16 @@ engine. The result stream enters on the west edge from the engine, the
 scratchpad read enters on the north edge, and the operands leave on the east
 edge toward the next engine's operand buffer. Clock, reset and scan pins
 lie on the south edge. Signals use M1 to M7, and the supply pins are straps
-on M9. The block is not signed off, and its open items are listed in
-``signoff/pending``.
+on M9. The block is not signed off: its whole sign-off run ended open on
+the mutant count of the testbench alone, which ``signoff/pending`` lists
+with its figures.
 
-Every figure below names the run that gave it. Run 27 is the routed
-database of commit f1ee9dc (``runs/detailed_route.rst``, section 10.2), and
-its hand-off views were written by ``make views`` and read back by ``make
-views-check`` (``runs/views.rst``). Run 26 holds the last whole ``signoff``
-run (``runs/signoff.rst``). Run 27 differs from run 26 by one buffer of the
-``scan_en`` tree swapped to the faster flavour, so the two share the clock
-tree, the wires and the grid. The clock tree will be built again in a later
-run, so every clock figure below is run 27's and will change.
+Every figure below names the run that gave it. Run 32 is the layout of
+the frozen RTL of commit 288c95d, built from an empty build folder by the
+committed flow (``runs/README.rst``, section 2). Its hand-off views were
+written by ``make views`` and read back by ``make views-check``
+(``runs/views.rst``, section 6), beside its whole ``signoff`` run
+(``runs/signoff.rst``, section 1).
 
 The hand-off views are listed below. They are build results under
 ``build/flow/views`` and are not kept in the repository.
@@ -54,28 +53,28 @@ direction of fins and gates. The pins are 24 nm wide and 84 nm deep,
 touching the outline, on M4 and M6 across the west and east edges and on M5
 and M7 across the north and south edges.
 
-The pin map of run 27's LEF is listed below. Positions run along the edge,
+The pin map of run 32's LEF is listed below. Positions run along the edge,
 in um from the outline's south-west corner (y on the west and east edges,
 x on the north and south edges).
 
 =============  ====  =====  =======  ================
 Port           Bits  Edge   Layers   Position (um)
 =============  ====  =====  =======  ================
-``res_valid``  1     west   M4       82.752
-``res_kind``   3     west   M4       80.064 to 81.816
-``res_row``    7     west   M4       74.016 to 77.496
-``res_col``    12    west   M4       77.568 to 184.440
-``res_data``   64    west   M4, M6   65.408 to 81.720
-``res_ready``  1     west   M4       83.040
-``spd_valid``  1     north  M7       230.016
-``spd_row``    7     north  M5       217.632 to 228.216
-``spd_col``    12    north  M5, M7   204.928 to 218.136
-``spd_data``   256   north  M5, M7   181.248 to 266.616
-``spd_ready``  1     north  M7       231.808
-``opd_valid``  1     east   M4       93.792
-``opd_row``    7     east   M4       96.480 to 97.752
-``opd_col``    12    east   M4       93.312 to 96.408
-``opd_data``   128   east   M4, M6   87.168 to 146.336
+``res_valid``  1     west   M6       88.064
+``res_kind``   3     west   M6       86.784 to 87.456
+``res_row``    7     west   M4, M6   83.904 to 87.200
+``res_col``    12    west   M4       79.200 to 184.440
+``res_data``   64    west   M4, M6   69.888 to 92.832
+``res_ready``  1     west   M6       88.448
+``spd_valid``  1     north  M5       220.512
+``spd_row``    7     north  M5       219.360 to 221.880
+``spd_col``    12    north  M5, M7   227.520 to 231.840
+``spd_data``   256   north  M5, M7   181.248 to 281.632
+``spd_ready``  1     north  M5       212.544
+``opd_valid``  1     east   M4       110.784
+``opd_row``    7     east   M6       125.184 to 127.008
+``opd_col``    12    east   M4, M6   105.088 to 125.856
+``opd_data``   128   east   M4, M6   87.168 to 157.944
 ``clk``        1     south  M5       141.696
 ``rst_n``      1     south  M5       141.792
 ``scan_en``    1     south  M5       141.888
@@ -87,7 +86,7 @@ Port           Bits  Edge   Layers   Position (um)
 at a column that is a multiple of four. They lie apart from the rest of
 the stream, at 184.320 and 184.416 um on the west edge, have no load and no
 timing arc, and may be tied or left open. The other ten ``res_col`` pins lie
-between 77.568 and 81.912 um.
+between 79.200 and 84.984 um.
 
 3 Halo and Keep-outs
 ====================
@@ -110,20 +109,20 @@ of M9 over the block is obstructed, so the NPU's grid connects to the
 straps where they lie, through V9 from above or by M9 straps laid over
 them.
 
-Sign-off's static IR check on run 26, with ideal supplies at the 18 M9 pin
+Sign-off's static IR check on run 32, with ideal supplies at the 18 M9 pin
 shapes of each net and the workload's power, gave the drops below. The
 specification's limit is 3% per rail of the 0.70 V typical supply.
 
 ======  =====  =======  =============================================
 Net     Drop   mV       Worst point
 ======  =====  =======  =============================================
-VDD     2.96%  20.7     ``hold48859``, (181.467, 182.250) um
-VSS     1.99%  13.9     ``macro_clock_buffer_4``, (181.521, 182.520) um
+VDD     2.66%  18.6     ``hold46087``, (181.737, 181.710) um
+VSS     1.81%  12.7     ``macro_clock_buffer_4``, (181.764, 181.980) um
 ======  =====  =======  =============================================
 
 In a hierarchy the drops of the levels add, so the NPU grid's own drop to
 these pins counts against the same limit. Within 3%, the block leaves
-0.04% (0.3 mV) on VDD and 1.01% (7.1 mV) on VSS to the NPU. Both figures
+0.34% (2.4 mV) on VDD and 1.19% (8.3 mV) on VSS to the NPU. Both figures
 rest on the SRAM powers that the specification's limits count (5 mW for
 each 256x128 SRAM, 3 mW for each register file), so they are estimates.
 
@@ -137,29 +136,28 @@ propagated, and both Liberty views carry its insertion delay on the
 pin as a sink with this insertion delay, so that the NPU's registers at the
 far end of each port are clocked together with the block's port registers.
 
-The insertion delay that run 27's Liberty views state for a rising edge is
+The insertion delay that run 32's Liberty views state for a rising edge is
 listed below in ps.
 
 ======  ========  ========
 Corner  Minimum   Maximum
 ======  ========  ========
-SS      355.8     546.6
-FF      229.8     365.2
+SS      346.0     510.1
+FF      223.8     336.7
 ======  ========  ========
 
 The port budgets of section 6 count from the mean clock arrival at the
-registers on port paths. Sign-off's ``clocks`` check on run 26, whose tree
-run 27 keeps, put that mean at 471.6 ps at SS, 353.1 ps at TT and 286.7 ps
-at FF. It found the port registers spread around it by up to 126.3 ps at
-SS (``u_apply.capture_enable[14]``, at 597.9 ps), 107.0 ps at TT and
-96.0 ps at FF, against 45.45 ps (5% of the period). 298 of the 589 port
-registers lie beyond that at SS, and this stands open in
-``signoff/pending`` for the next clock tree. Sign-off's skew figure over
-every register was 180.8 ps.
+registers on port paths. Sign-off's ``clocks`` check on run 32 put that
+mean at 447.3 ps at SS, 342.8 ps at TT and 283.1 ps at FF, and found every
+one of the 588 port registers within 45.45 ps (5% of the period) of it:
+the farthest, ``u_apply.capture_data[163]``, lies 43.9 ps after it at SS,
+31.8 ps at TT and 25.2 ps at FF. Sign-off's skew figure over every
+register is 119.2 ps, and the worst clock slew at a register is 57.6 ps
+at TT against 60 ps.
 
 The clock-to-output arcs of section 6 show the same spread at the outputs.
-At SS the operand outputs leave from 517.0 ps (``opd_data``) to 637.6 ps
-(``opd_valid``) after the edge at the ``clk`` pin.
+At SS the operand outputs leave from 559.0 to 595.9 ps after the edge at
+the ``clk`` pin, ``opd_data`` at both ends.
 
 6 Port Timing
 =============
@@ -193,7 +191,7 @@ port and no port path passes through a macro.
 6.2 Liberty views
 -----------------
 
-The arcs of run 27's Liberty views are listed below, as OpenSTA reads them
+The arcs of run 32's Liberty views are listed below, as OpenSTA reads them
 on a wrapper with a propagated clock at the ``clk`` pin and the 4 fF load.
 Setup and hold are the worst over the bits of each port, in ps from the
 clock edge at the ``clk`` pin. A negative setup lets data arrive after that
@@ -202,18 +200,18 @@ edge, because the block's internal clock is later.
 =============  ====  ========  =======  ========  =======
 Input          Bits  SS setup  SS hold  FF setup  FF hold
 =============  ====  ========  =======  ========  =======
-``res_valid``  1     -141.5    282.9    -116.5    212.4
-``res_kind``   3     -147.2    220.2    -136.0    172.8
-``res_row``    7     -98.0     187.8    -108.8    156.4
-``res_col``    10    -123.8    220.4    -123.0    172.9
-``res_data``   64    -69.3     220.8    -92.8     172.6
-``spd_valid``  1     -89.8     293.3    -74.6     208.4
-``spd_row``    7     -118.5    275.7    -101.3    204.3
-``spd_col``    12    -208.3    287.3    -175.3    215.0
-``spd_data``   256   -106.9    299.9    -91.4     216.1
-``rst_n``      1     -159.6    288.5    -129.8    197.3
-``scan_en``    1     483.7     298.9    234.0     199.4
-``scan_in``    16    -225.8    334.0    -138.9    218.0
+``res_valid``  1     -166.3    272.6    -126.5    200.0
+``res_kind``   3     -245.8    308.2    -177.8    214.7
+``res_row``    7     -221.6    302.0    -163.5    212.6
+``res_col``    10    -227.8    301.2    -168.2    212.0
+``res_data``   64    -222.9    323.4    -164.2    223.7
+``spd_valid``  1     -91.1     320.7    -90.0     217.1
+``spd_row``    7     -177.3    343.3    -133.5    229.6
+``spd_col``    12    -229.1    314.5    -172.5    220.8
+``spd_data``   256   -164.4    342.3    -139.6    229.2
+``rst_n``      1     -130.3    329.6    -75.0     207.8
+``scan_en``    1     428.3     314.7    216.9     214.5
+``scan_in``    16    -243.9    338.2    -163.0    226.7
 =============  ====  ========  =======  ========  =======
 
 The clock-to-output arcs are listed below, in ps from the clock edge at the
@@ -222,20 +220,22 @@ The clock-to-output arcs are listed below, in ps from the clock edge at the
 =============  ====  ==============  ==============
 Output         Bits  SS, latest      FF, earliest
 =============  ====  ==============  ==============
-``res_ready``  1     632.0           388.0
-``spd_ready``  1     670.8           429.2
-``opd_valid``  1     637.6           395.2
-``opd_row``    7     560.6 to 565.5  341.0 to 343.2
-``opd_col``    12    563.5 to 568.6  342.7 to 345.3
-``opd_data``   128   517.0 to 547.8  314.9 to 328.6
-``scan_out``   16    562.9 to 767.7  336.8 to 452.6
+``res_ready``  1     623.0           369.0
+``spd_ready``  1     609.8           367.1
+``opd_valid``  1     591.9           352.1
+``opd_row``    7     578.0 to 582.0  350.8 to 352.5
+``opd_col``    12    577.1 to 595.3  350.0 to 358.9
+``opd_data``   128   559.0 to 595.9  337.7 to 360.1
+``scan_out``   16    589.8 to 745.4  358.0 to 445.2
 =============  ====  ==============  ==============
 
 The Liberty views were written with ``scan_en`` free, so that its checks
-at the scan flops and clock gates are present. Its SS setup of 483.7 ps
-does not fit a 909 ps cycle beside its 455 ps budget, so the NPU's
-functional timing must hold ``scan_en`` at 0 by case analysis, as the
-block's own functional constraints do. ``VDD`` and ``VSS`` appear in both
+at the scan flops and clock gates are present. Its SS setup of 428.3 ps
+leaves the input 480.7 ps after the edge in a 909 ps cycle, while its
+455 ps budget, counted from the mean clock arrival of 447.3 ps, lets it
+come 902.3 ps after the edge, so the NPU's functional timing must hold
+``scan_en`` at 0 by case analysis, as the block's own functional
+constraints do. ``VDD`` and ``VSS`` appear in both
 views as plain input pins without arcs.
 
 7 Pass-2 Latency and the Operand Sequencer
@@ -282,7 +282,8 @@ any order as long as the two halves of each SRAM word follow each other
 without a beat for another address of the same SRAM between them.
 Outside reset, ``res_ready`` falls only when the queue behind a held
 segment cannot take another segment, or when two beats are waiting in the
-ingress skid buffer.
+ingress, its skid buffers for table beats and for other beats counted
+together.
 
 9 Reset
 =======
@@ -326,30 +327,32 @@ minimum reset empties it. The next engine must ignore the operand port until
 Every flip-flop is a scan flip-flop, in 16 chains. Chain ``k`` runs from
 ``scan_in[k]`` to ``scan_out[k]`` and passes its input to its output
 unchanged, since a chain of odd length ends in an inverter. The chains
-are listed below as run 26's scan shift simulation of the final netlist
-(``scripts/scan_flush.py``) found them. Run 27 keeps its chains.
+are listed below as run 32's scan shift simulation of the final netlist
+(``scripts/scan_flush.py``) found them.
 
 ===================================  ==============
 Chains                               Length (flops)
 ===================================  ==============
-0, 4, 8, 12                          1,390
-1 to 3, 5 to 7, 9 to 11, 13 to 15    1,391
-all 16                               22,252
+0, 2, 4, 6, 9, 11, 13                1,411
+1, 3, 5, 7, 8, 10, 12, 14, 15        1,412
+all 16                               22,585
 ===================================  ==============
 
 Shift runs at 100 MHz (10 ns) with ``scan_en`` held at 1, which also opens
-every clock gate. Capture runs at the same clock, since the functional
-timing holds ``scan_en`` at 0 and does not cover its change. In the
-``shift`` mode every scan port has a budget of 4 ns, and ``scan_en`` must
-settle at least 483.7 ps before the capturing edge at the ``clk`` pin and
-stay 298.9 ps after it (SS view, section 6.2). Sign-off timed the shift
-mode on run 26 with +5,531.8 ps of setup at SS and +2.1 ps of hold at FF.
-``scan_en`` must be held at 0 in functional operation.
+every clock gate. Capture runs at the same clock. The ``shift`` mode of the
+block's constraints leaves ``scan_en`` free, so sign-off times its paths
+to the SE pins of every scan flop and clock gate in that mode, and with
+them its change ahead of the capturing edge. In the ``shift`` mode every
+scan port has a budget of 4 ns, and ``scan_en`` must settle at least
+428.3 ps before the capturing edge at the ``clk`` pin and stay 314.7 ps
+after it (SS view, section 6.2). Sign-off timed the shift mode on run 32
+with +5,030.0 ps of setup at SS, on a path from ``scan_en``, and +2.6 ps
+of hold at FF. ``scan_en`` must be held at 0 in functional operation.
 
 11 Power
 ========
 
-Sign-off's power check on run 26 took the sustained workload's full-load
+Sign-off's power check on run 32 took the sustained workload's full-load
 window (1,109 to 3,862 ns of the bench run, both passes streaming, mode
 ``func``, typical corner, every pin annotated) and gave the figures below.
 
@@ -357,16 +360,16 @@ window (1,109 to 3,862 ns of the bench run, both passes streaming, mode
 Group                  mW
 =====================  ========
 clock network          26.0
-registers              33.1
-logic                  48.5
+registers              33.2
+logic                  48.1
 macros                 50.7
-total                  158.3
+total                  158.0
 of which leakage       1.1
 =====================  ========
 
-The own idle check (``scripts/power_ratio.py`` on run 26's final netlist and
-SPEF, typical corner) gave 3.03 mW of standard-cell power with the clock
-running and no traffic, against 107.3 mW at full load (2.8%, limit 15%).
+The own idle check (``scripts/power_ratio.py`` on run 32's final netlist and
+SPEF, typical corner) gave 3.27 mW of standard-cell power with the clock
+running and no traffic, against 106.6 mW at full load (3.1%, limit 15%).
 The macro figure rests on the typical-only SRAM Liberty and the limits'
 macro powers, so it is an estimate, and so is the total.
 

@@ -325,7 +325,8 @@ sit below them, on sets of at least 8 flops.
 --------------
 
 The tree is built once, after placement, and is not edited on the routed
-layout except by flavour swaps of its cells. Its figures are taken at SS
+layout except by flavour swaps of its cells and the clock delay of the
+clock gates named at the end of this section. Its figures are taken at SS
 with the extracted or estimated wires, from the ``clk`` pin to each
 register's clock pin. The targets are listed below. The port registers are
 the registers that capture an input port or drive an output port

@@ -1,9 +1,16 @@
 # ==============================================================================
 # clock_skew.tcl
-# Clock-tree edits on the routed database, sourced by the ECO stage ahead of
-# its timing repair: delay chains above late subtrees are shortened, and a
-# register clock pin with too much slew moves to a leaf net beside it
+# Clock-tree edits on the routed database: delay chains above late subtrees
+# are shortened, and a register clock pin with too much slew moves to a leaf
+# net beside it
 # ==============================================================================
+
+# The current flow does not source this script, since specification section
+# 6.1 allows no edit of the routed clock tree but flavour swaps and clock
+# delay for a clock gate whose enable misses its gating check. It ran as an
+# edit of the ECO stage (ECO_EDITS in the Makefile) up to commit f1ee9dc,
+# the flow of run 27, and is kept for that layout. Its figures below are of
+# the runs that used it.
 
 # The tree builder balances its gated and ungated branches with chains of
 # delay buffers (one input, one load each). On run 22's tree two such chains

@@ -48,6 +48,9 @@ Runs 26 and 27 are the third ECO round of commits 8355603 and f1ee9dc on
 run 25's second-round database, then finish and GDS (``detailed_route.rst``,
 section 10.1); (m) marks the round's own timing, one corner a session with
 the constraints read after the parasitics, setup at SS and hold at FF.
+Run 32's sign-off row gives its whole ``signoff`` run's worst setup at SS
+and worst hold over every corner and both modes (``signoff.rst``, section
+1).
 
 ===  ========================  ==============  ==========  ========  =====  ========  ===  ==========  ======================
 Run  Netlist                   Stage           WNS (ps)    TNS (ns)  Hold   Overflow  DRC  Cell area   Record
@@ -122,6 +125,7 @@ Run  Netlist                   Stage           WNS (ps)    TNS (ns)  Hold   Over
 32   run 32's detailed route   ECO routing     -18.58 (l)  -0.40     -0.71            0    32,308 um2  README.rst
 32   run 32's ECO routing      flavour swaps   +9.12 (l)   0         -0.71            0    32,308 um2  README.rst
 32   run 32's second round     third round     +8.19 (m)   0         +2.64            0    32,308 um2  README.rst
+32   run 32's final database   sign-off        +9.1        0         +2.6             0                signoff.rst
 ===  ========================  ==============  ==========  ========  =====  ========  ===  ==========  ======================
 
 (n) Run 29's detailed route on a global grid twice as coarse was still
@@ -164,12 +168,14 @@ A record is kept for each run that decided something, failed ones too:
 * ``detailed_route.rst``: runs 21 and 22 from the clock tree to a routed
   GDS, the router's memory and convergence, useful skew for clock-gate
   enables, and the timing ECO.
-* ``signoff.rst``: the full ``signoff`` run on run 22's routed GDS.
+* ``signoff.rst``: the ``signoff`` runs on the routed GDS of runs 22 to 27
+  and 32; run 32's whole run ends ``SIGNOFF OPEN`` on the mutant count
+  alone.
 * ``layout_run27.png`` and ``routing_density_run27.png``: run 27's final DEF
   drawn by ``make picture PICTURE_LABEL="run 27"`` (``scripts/layout_picture.py``).
 * ``layout_run32.png`` and ``routing_density_run32.png``: run 32's final DEF,
   drawn the same way with ``PICTURE_LABEL="run 32"``.
-* ``views.rst``: the hand-off views of run 27, and how they were read back.
+* ``views.rst``: the hand-off views of runs 27 and 32, and how they were read back.
 * ``mutants.rst``: three attempts on the five surviving mutants, and the
   bench case ``mixed_rows``.
 * ``evidence_scripts.rst``: the latency burst, the fanout table and the
@@ -532,52 +538,26 @@ that one swap, which took hold at FF from -0.71 to +2.64 ps, with setup at
 SS at +8.19 ps and no pin over its slew limit. The final stage took 273 s
 and the GDS 29 s. The picture of the final layout counts 203,978 cells
 by unit (ingress 6,038, reduction 62,663, merge 27,071, finalize 9,318,
-apply 70,913, buffers without a unit 27,847, macro logic 128). Sign-off
-(``make signoff NUM_CORES=12 SIGNOFF_CORES=11 SIDE_CORES=2``) was started
-on it. About 75 minutes in, when this record was written, it had not
-ended; the checks that had reported were these:
+apply 70,913, buffers without a unit 27,847, macro logic 128).
 
-============  =========  ===============================================
-Check         Result     Figures
-============  =========  ===============================================
-lock          pass       2 of 2
-size          pass       2 of 2
-design        pass       14 of 14
-bench         pass       15 of 15
-structure     pass       7 of 7
-coverage      pass       3 of 3
-equiv         pass       6 of 6
-gatesim       pass       24 of 24
-mutants       open       25 of 30 over all modules, on its pending row
-rtl           pass       7 of 7
-drc           pass       3 of 3
-lvs           pass       7 of 7
-power         pass       3 of 3
-crossings     pass       4 of 4
-electrical    pass       13 of 13
-parasitics    pass       3 of 3
-slack         pass       36 of 36
-corners       pass       11 of 11
-grid          pass       7 of 7
-============  =========  ===============================================
+Its whole sign-off run (``signoff.rst``, section 1) ran in the session
+after, from ``make signoff NUM_CORES=12 SIGNOFF_CORES=11 SIDE_CORES=2``
+at commit 9dcc032 over the same build folder. It rebuilt no stage and took
+6,175 s. It ended in ``SIGNOFF OPEN``, with 27 checks passed and
+``mutants`` open on its pending row (25 of 30). Timing passed in both
+modes at SS, TT and FF: setup +9.1 ps at SS and hold +2.6 ps at FF. In
+the shift mode the worst setup path starts at ``scan_en``, with +5,030.0
+ps at SS. ``clocks`` passed its ten items: port skew 43.9, 31.8 and
+25.2 ps at SS, TT and FF against 45.45 ps, and clock slew 57.6 ps at TT
+against 60 ps. The IR drop was 2.66% on VDD and 1.81% on VSS, and
+``routing`` passed with no router violation. The own checks and the
+hand-off views with their read-back, which ran beside it, passed too.
 
-Sign-off's timing reports give setup +9.1 ps at SS, +123.3 ps at TT and
-+170.0 ps at FF in the functional mode, and hold +16.3 ps at SS, +8.9 ps
-at TT and +2.6 ps at FF in both modes. In the shift mode the worst setup
-path now starts at ``scan_en``, with +5,030 ps at SS. The own checks that
-run beside it (``make checks``) had passed the routing layers (no net
-above M7), the four-state simulation (0 of 72 unknown cycles on the RTL
-and the final netlist), the scan flush (16 chains of 1,411 to 1,412 flops,
-22,585 flops), the pass-2 latency (14 cycles in both modes on the RTL and
-the final netlist), the register fanout (24 at most), the idle power ratio
-(3.27 mW against 106.6 mW, 3.1%) and the utilization (60.2%, SLVT 4.9%),
-and the hand-off views of both corners and modes were written and read
-back without a failure. Later the ``exceptions``, ``constrained``, ``sdc``,
-``placement`` and ``macros`` checks passed, and ``clocks`` passed all ten
-of its items, port skew at the three corners and clock slew included, and
-failed only because its pending row matched no miss. The row is removed
-from ``signoff/pending``. The ``ir`` check passed (2 of 2), and the
-``routing`` check was still running at the end of this record.
+A first start of the same command, in the session that built the layout,
+passed every check that it reached. Its ``clocks`` check failed only on
+the pending row ``clocks``, which matched no miss, and that row was
+removed (commit dedd621). The session ended before that run's
+``routing`` check did.
 
 The stages rerun on a change of their inputs' content. A fresh clone of
 commit 270802f over a kept build folder holding run 28's stages through the

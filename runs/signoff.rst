@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. signoff.rst
-.. Sign-off runs on the routed GDS of runs 22 to 27
+.. Sign-off runs on the routed GDS of runs 22 to 27 and 32
 .. ===========================================================================
 
 =========
@@ -9,6 +9,115 @@ Sign-off
 
 1 Runs
 ======
+
+Run 32: ``make signoff NUM_CORES=12 SIGNOFF_CORES=11 SIDE_CORES=2`` at
+commit 9dcc032, over the build folder of run 32 (``README.rst``, section
+2), rebuilt nothing, since no stage's inputs had changed, and ran
+``signoff run signoff/nsu.toml -j 11 --record --out build/signoff/full``
+on the final database and GDS of the RTL of commit 288c95d. The hand-off
+views with their read-back (``views.rst``, section 6) and the own checks
+ran beside it on two threads each. The run took 6,175 s and ended with
+``SIGNOFF OPEN nsu (not signed off): 27 passed; open: mutants``. Every
+check passed except ``mutants``, which stands open on its pending row, and
+no pending row went stale. Its ``--record`` wrote the 19 figures that
+``runs/signoff.csv`` now holds (setup +9.122 ps, hold +2.643 ps, 158.0 mW).
+An earlier start of the same command on the same database, in the session
+that built it, passed every check that it reached and ended with the
+session before the ``routing`` check did; its ``clocks`` check failed only
+on the pending row ``clocks``, which matched no miss and was removed
+(commit dedd621).
+
+===========  =======  ==========  =============================================
+Check        Verdict  Time (s)    Run 32 gave
+===========  =======  ==========  =============================================
+size         PASS     45          174,974 logic cells against 300,000
+bench        PASS     69          15 of 15
+structure    PASS     93          7 of 7
+design       PASS     115         14 of 14
+coverage     PASS     159         98.2% of lines, 98.5% of branches
+equiv        PASS     275         6 of 6
+gatesim      PASS     510         24 of 24
+lvs          PASS     642         7 of 7
+mutants      OPEN     890         25 of 30 over all modules (2 others proved
+                                  equivalent), the same five survivors;
+                                  control logic 15 of 20, passed
+drc          PASS     1,151       3 of 3, on 114 of the 570 windows; 52,932
+                                  markers in 17 rules that stock blocks break
+                                  too, not judged
+power        PASS     1,257       3 of 3: 158.0 mW
+grid         PASS     1,349       7 of 7
+rtl          PASS     1,642       7 of 7; 4 of 68,986 compare points rest on
+                                  20,000 random cycles
+crossings    PASS     1,743       4 of 4
+parasitics   PASS     2,906       3 of 3
+electrical   PASS     2,906       13 of 13
+slack        PASS     2,914       36 of 36
+placement    PASS     2,915       4 of 4: 203,978 cells, 60.2%
+corners      PASS     2,915       11 of 11
+exceptions   PASS     5,181       3 of 3
+constrained  PASS     5,182       19 of 19: 115,039 timed endpoints
+clocks       PASS     5,182       10 of 10 (below)
+sdc          PASS     5,182       20 of 20
+macros       PASS     5,314       11 of 11
+ir           PASS     5,550       2 of 2: VDD 2.66%, VSS 1.81%
+routing      PASS     6,147       6 of 6: 847,773 um of wire, no router
+                                  violation
+goals        PASS     0           3 of 3
+lock         PASS     0           2 of 2
+frozen       N/A                  the configuration freezes nothing
+rebuilt      N/A                  no view is listed
+antenna      N/A                  the kit has no antenna rules
+levels       N/A                  no hardened block
+faults       N/A                  no fault is listed
+record       N/A                  19 figures written, not compared
+===========  =======  ==========  =============================================
+
+The worst slacks in run 32's reports (``timing/MODE/CORNER``), in ps. In
+the shift mode the worst setup path starts at ``scan_en``.
+
+======  ======  ========  ======
+Mode    Corner  Setup     Hold
+======  ======  ========  ======
+func    SS      +9.1      +16.3
+func    TT      +123.3    +8.9
+func    FF      +170.0    +2.6
+shift   SS      +5,030.0  +16.3
+shift   TT      +5,296.6  +8.9
+shift   FF      +5,431.9  +2.6
+======  ======  ========  ======
+
+The ``clocks`` items on run 32, with the mean clock arrival at the port
+registers and the port register farthest from it (588 port registers in
+``func``; every register counts as a port register in ``shift``):
+
+=============  ======  ========  ==========  =========================================
+Mode, corner   Mean    Worst     Limit       Register
+=============  ======  ========  ==========  =========================================
+func, SS       447.3   +43.9     45.45       ``u_apply.capture_data[163]``, 491.1 ps
+func, TT       342.8   +31.8     45.45       ``u_apply.capture_data[163]``
+func, FF       283.1   +25.2     45.45       ``u_apply.capture_data[163]``
+shift, SS      447.3   +65.0     500         ``u_ingress.g_queue[1].older_word[3]``
+shift, TT      342.8   +51.4     500         ``u_apply.g_lane[0].u_lane.divisor_operand[15]``
+shift, FF      283.1   +52.3     500         ``u_apply.g_lane[0].u_lane.divisor_operand[15]``
+=============  ======  ========  ==========  =========================================
+
+The clock slew at TT is 57.6 ps at most against 60 ps, at
+``u_apply.g_lane[0].u_lane.scale_element[1]``, with no pin over; the tree
+reaches 22,591 clock pins. Sign-off's skew figure over every register is
+119.2 ps. The functional port skew at SS is 1.6 ps inside its limit.
+
+``make checks NUM_CORES=2`` beside it passed every own check:
+
+::
+
+  CHECK latency rtl layer_norm 14 on 8/8 beats, rtl softmax 14 on 8/8 beats, 6_final layer_norm 14 on 8/8 beats, 6_final softmax 14 on 8/8 beats required 14 PASS
+  CHECK fanout max 24 limit 24 at_limit 190 reset_set_aside 1 PASS
+  CHECK power_ratio idle 3.2744 mW load 106.6457 mW ratio 3.1% limit 15% PASS
+  CHECK utilization 60.2% aspect 1.601 limit 1.5..1.7 slvt 4.9% limit 35% PASS
+  check_floorplan: all passed
+  CHECK routing_layers nets above M7 0 PASS
+  CHECK fourstate unknown cycles rtl 0/72, 6_final 0/72 limit 0 PASS
+  CHECK scan_flush chains 16/16 lengths 1411..1412 flops 22585/22585 PASS
 
 Run 26: ``make signoff NUM_CORES=10`` on a copy of run 25's clone at commit
 8355603 rebuilt the third ECO round, finish, GDS and views

@@ -1,11 +1,15 @@
 .. ===========================================================================
 .. views.rst
-.. Hand-off views of run 27, written and read back
+.. Hand-off views of runs 27 and 32, written and read back
 .. ===========================================================================
 
 =================
 Hand-off views
 =================
+
+Sections 1 to 5 record the views of run 27, the layout of the first frozen
+RTL. Section 6 records those of run 32, the layout of the RTL of commit
+288c95d, which ``doc/integration.rst`` quotes.
 
 1 Run
 =====
@@ -168,3 +172,82 @@ The check fails on both:
 
 It exits with 1. The same two files with the pin and the arc restored
 pass.
+
+6 Run 32
+========
+
+Run 32's views were written from its final database (``README.rst``,
+section 2) by the ``make signoff NUM_CORES=12 SIGNOFF_CORES=11
+SIDE_CORES=2`` of commit 9dcc032, which runs ``make views NUM_CORES=2`` and
+``make views-check`` beside the sign-off run. The sessions took the times
+below.
+
+=================  ========
+Step               Time (s)
+=================  ========
+views, slow        242
+views, fast        138
+views, func        102
+views, shift       107
+views-check        225
+=================  ========
+
+``make views-check`` read back every view without a failure (``CHECK
+views lef,gds,netlist,liberty failures 0 PASS``):
+
+============  ===============================================================
+View          Read back, and found
+============  ===============================================================
+LEF           macro ``nsu``, class BLOCK, 295.272 x 185.22 um as the DEF's
+              die; 550 pins with the DEF's directions, uses, layers and
+              rectangles; M4 147, M5 174, M6 89, M7 138 signal pins; VDD and
+              VSS 18 M9 straps each
+GDS           top cell ``nsu`` at (0, 0), 295.272 x 185.22 um; 550 of 550
+              pins labelled over their pin shapes; the SRAM and register-file
+              cells are empty (4 and 2 instances)
+netlist       548 ports; 932,595 instances, each a DEF component of the same
+              cell
+SPEF          2,977 drivers unannotated, all driving no load; none partially
+SDC           ``func``: clock 909 ps, setup +9.12 ps, hold +16.25 ps at SS;
+              ``shift``: clock 10,000 ps, setup +5,030.03 ps, hold +16.25 ps
+              at SS
+Liberty       550 pins with the DEF's names and directions; every output has
+              a clock-to-output arc from ``clk`` and every input a setup and
+              a hold check, except ``res_col[0]`` and ``[1]``, which have no
+              load in the netlist; at SS and FF
+============  ===============================================================
+
+Both SDC figures agree with sign-off's on the same database (``signoff.rst``,
+section 1): setup +9.1 ps and hold +16.3 ps at SS in the functional mode,
+and setup +5,030 ps in the shift mode, whose worst path now starts at
+``scan_en``. The difference that section 3 records for run 27's shift SDC
+does not appear here.
+
+The Liberty figures that integration uses are listed below, in ps, as in
+section 3. ``doc/integration.rst`` gives them for every port.
+
+============================================  ========  ========
+Figure                                        SS        FF
+============================================  ========  ========
+``clk`` clock tree path, min and max          346.0,    223.8,
+                                              510.1     336.7
+``opd_valid`` clock to output                 591.9     352.1
+``opd_data`` clock to output                  559.0 to  337.7 to
+                                              595.9     360.1
+``spd_ready`` clock to output                 609.8     367.1
+``spd_data`` setup, hold                      -164.4,   -139.6,
+                                              342.3     229.2
+``res_data`` setup, hold                      -222.9,   -164.2,
+                                              323.4     223.7
+``scan_en`` setup, hold                       428.3,    216.9,
+                                              314.7     214.5
+============================================  ========  ========
+
+Against run 27's views the clock tree path is shorter by 36.5 ps at its
+maximum at SS, the clock-to-output arcs lie closer together (the operand
+outputs within 36.9 ps at SS, against 120.6 ps), and the worst setup and
+hold of most inputs lie later, by up to 153.6 ps (``res_data``'s setup at
+SS). ``rst_n``'s setup and ``res_valid``'s hold lie earlier, by 29.3 and
+10.3 ps. The cause of each shift was not traced. The points of section 4 that were
+not checked hold for run 32's views as well, except the last: run 32 has a
+whole sign-off run.
